@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan of ``cpm_rx`` was reviewed before design work by reviewers who had not written it
+and had only the requirements and the plan. They worked concrete cases through it and
+recomputed its budgets from the kit's LEF and Liberty views. A second review of the plan
+added cases S1 to S3. The table keeps every fault they could show, the fix that the
+specification now carries, and the test or run that covers it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A trellis of the eight phase values splits into two classes that swap every step.
+       Started equal, their gap grows by about 2 a step and passes 128 near symbol 64, so
+       the 8-bit modulo comparisons go wrong. In the outer code two merging branches with
+       a-priori pairs of plus and minus 127 start 254 apart.
+     - high
+     - Eight connected states (four phases of the step's parity and the sign of the
+       previous symbol), depth 2. Clipping at the branch-metric inputs (observation term
+       14, inner a-priori 7, outer a-priori 15) bounds every spread below 128 for both
+       SISOs and both starts (specification, "Branch metrics and the metric-spread
+       bound").
+     - Model test of the largest spread and compared difference at saturated inputs over
+       512-symbol bursts, both starts and both parities. Bench run ``fullscale`` (N = 512,
+       saturated inputs) compared bit for bit with the model.
+   * - R2
+     - A quadratic permutation that is valid at N = 512 (f1 = 31, f2 = 64) reaches only
+       255 addresses at N = 509, so the outer SISO reads 254 words twice and never reads
+       254 others.
+     - high
+     - Quadratic permutation on 512 positions with f1 odd and f2 even (forced by the
+       register file), pruned to N by skipping addresses of N or more, a bijection for
+       every N and setting.
+     - Model test that the pruned permutation is a bijection on 0 to N-1 for every N from
+       1 to 512 and a sample of settings, and that the recurrence matches the formula.
+       Bench run ``random`` with random N, f1 and f2.
+   * - R3
+     - Configuration captured at decode start. A burst loaded at cycle 3,072 starts
+       decoding at 18,632 with settings written at 10,000, which the host cannot see.
+       Taps also tear, because four register writes are needed for 16 taps.
+     - high
+     - Staging registers that take effect together on a commit. Every per-burst setting
+       is captured at the first sample's transfer at the port and kept with the burst.
+     - Bench run ``commits``: commits while every lane has a burst queued, every burst
+       checked against the model with the settings in force at its first sample, and the
+       descriptor's iteration count.
+   * - R4
+     - Alignment shifts destroy undelivered words. Lane 1 holds burst A (N = 512) while
+       ``dec_ready`` is low, and burst B (N = 200, I = 1) shifts 312 times under its inner
+       passes, so A's bit k moves to 199-k.
+     - medium
+     - No shift of the decision register, alignment or decision, until the output unit has
+       taken every word of the lane's previous burst. No alignment with one iteration.
+     - Bench run ``stalls``: long ``dec_ready``-low stretches while lanes hold decoded
+       bursts, I = 1 and short N, every word checked.
+   * - R5
+     - The decision-changed flag as first planned collects differences outside the final
+       pass or never clears, compares two bursts at I = 1, and has no flop on its way to
+       ``dec_desc`` because synthesis removes flops fed by a constant. With ``dec_ready``
+       low the port bit could change while a word waits.
+     - medium
+     - A0 provides the final-pass nets, the iteration count and a tie-low flag that travels
+       in kept flops into the output unit's descriptor register and skid entry. A1's flag
+       is (flag and not first shift) or (leaving xor entering and final shift and I > 1).
+     - Every bench run checks that descriptor bit 17 is zero on every word. The A1 bench
+       on the patched RTL runs I = 1, 2 and 8 with output stalls.
+   * - R6
+     - A1 change 1 needs a one at the start in a metric bit that A0 loads as (ACS and not
+       start), so A1 would add a spare gate in series inside the single-cycle loop, in a
+       respin that may not move a cell.
+     - medium
+     - The start logic of the offset bit of each state metric is an ``sg13g2_a21o`` whose
+       OR input is tied low in A0. A1 moves one input a lane from the tie to the forward
+       start flag.
+     - A1's routed timing of the add-compare-select loop beside A0's in a run record, and
+       A1 proved equal to the changed RTL.
+   * - R7
+     - The floorplan does not fit. The south row is 1,589.70 um in a 1,590 um span with no
+       gap or halo, and the two-port macro is 0.0885 mm2, so the planned core gives 64%
+       utilization rather than 62%.
+     - high
+     - Core derived from the LEF areas (about 2,840 by 1,890 um), staggered rows, 30 um
+       gaps between macros, 10 um halos.
+     - The floorplan check in CI (macro legality, utilization, pin sides, orientation) and
+       the first placement's run record.
+   * - R8
+     - The SRAM read path is short of margin. Clock-to-output of 6.3 to 6.7 ns at the slow
+       corner leaves 0.3 to 0.7 ns only if a capture flop sits at each output pin.
+     - high
+     - A capture flop at every ``*_DOUT`` pin inside the wrappers, with no logic between.
+       The macros' clock pins may be clocked early by up to their negative setup.
+     - Placed and routed timing of every SRAM read path at the slow corner, in the run
+       records.
+   * - R9
+     - The SISO channel between a band's rows would be 86% full while the east section
+       held 15%, so the placer would push SISO logic 1.2 to 1.6 mm from its memories.
+     - medium
+     - Rows staggered along the data flow, which gives each SISO logic area beside its
+       memories.
+     - The placement density map and SRAM path timing in the first placement's run record.
+   * - R10
+     - The ceiling of 200,000 cells in the limits is above the 150,000 synthesized cells
+       that sign-off fits on this machine, so a 160,000-cell netlist would pass the
+       ceiling and still not be signed off.
+     - medium
+     - The ceiling stays at twice the planned size. LANES is lowered (below 2 if need be)
+       above 150,000 synthesized cells.
+     - The cell count of the first synthesis in the run table.
+   * - R11
+     - The 2.55 ns left for ``smp_ready`` seemed to have to hold the clock insertion delay
+       at the ready flop as well as its clock-to-output.
+     - none
+     - Not a fault: port budgets count from the mean clock arrival at the registers, so
+       the insertion delay cancels. Each port register must arrive within 300 ps of that
+       mean (500 ps with macros).
+     - Sign-off timing after the clock tree (port budgets and the clock check) and the
+       project's port-register skew script.
+   * - S1
+     - The inner trellis holds the even phases at step 0. A revised preamble that leaves
+       the modulator on an odd phase has no start state, so every hypothesis is 45
+       degrees off, and A1's one moved input cannot repair it.
+     - high
+     - A start-parity bit in the per-burst configuration selects the phase class of step
+       0 in both passes, so every phase the preamble can leave is a start state.
+     - Model decoding test with both parities. Bench run ``random`` with random start
+       parity, compared with the model.
+   * - S2
+     - A burst waiting in the skid buffer for a free lane was to capture its
+       configuration when its first sample reached the lane, so a commit made while it
+       waited would apply to it.
+     - high
+     - Capture at the first sample's transfer at the port. The dispatcher keeps a snapshot
+       for every burst that can wait and hands it to the lane.
+     - Bench run ``commits``, with a commit while a burst waits in the skid buffer.
+   * - S3
+     - A register port reset during a tap write cleared the shell's held address and data
+       while the core's synchronizer still saw the request, so the core wrote zero or a
+       mixture of bits to a register nobody addressed. A core reset could corrupt
+       returning read data the same way.
+     - high
+     - Held address, direction, write data and read data flops have no functional reset
+       and load only while the handshake is idle or at the access. The minimum reset
+       length (80 ns) covers the other side's return to idle.
+     - Bench run ``reset_reg`` (the shell reset swept over every cycle of a transfer) and
+       ``reset_core``.
+
+The reviewers also worked through the following without finding a fault: the four
+sequential passes never put two accesses on one memory port in a cycle and never read an
+LLR or metric word before it is written; the alignment leaves the previous decision at
+position 0; the decode schedule; the resets, the four-phase handshake and the scan plan;
+the add-compare-select loop at about 6.5 ns of 7.75 ns by a gate-delay estimate; the
+3.6 ns output port; hold on the register port, which needs about 2 ns of delay cells.
+Static IR drop could not be checked from the plan, which gave no strap widths.

@@ -1,0 +1,219 @@
+cpm_rx interface
+================
+
+This is what ``cpm_rx`` shows at its ports and registers, in enough detail to verify the
+block from. The algorithm behind the decoded words is in the specification.
+
+Ports
+-----
+
+=================  ====  =====  =========  ==================================================
+port               dir   width  clock      meaning
+=================  ====  =====  =========  ==================================================
+``clk``            in    1                 core clock, 125 MHz
+``rst_n``          in    1                 core reset, active low, asynchronous assertion
+``reg_clk``        in    1                 register port clock, 50 MHz, asynchronous to clk
+``reg_rst_n``      in    1                 register port reset, active low
+``smp_valid``      in    1      clk        a sample is offered
+``smp_ready``      out   1      clk        the block takes the offered sample
+``smp_i``          in    10     clk        in-phase sample, two's complement
+``smp_q``          in    10     clk        quadrature sample, two's complement
+``smp_sob``        in    1      clk        first sample of a burst
+``smp_eob``        in    1      clk        last sample of a burst
+``dec_valid``      out   1      clk        a decoded word is offered
+``dec_ready``      in    1      clk        the sink takes the offered word
+``dec_data``       out   32     clk        decoded bits
+``dec_last``       out   1      clk        last word of a burst
+``dec_desc``       out   24     clk        burst descriptor, equal on every word of a burst
+``reg_req``        in    1      reg_clk    register request (four-phase)
+``reg_we``         in    1      reg_clk    write when 1, read when 0
+``reg_addr``       in    8      reg_clk    word address
+``reg_wdata``      in    32     reg_clk    write data
+``reg_ack``        out   1      reg_clk    register acknowledge
+``reg_rdata``      out   32     reg_clk    read data, valid while ``reg_ack`` is high
+``scan_en``        in    1                 scan shift enable
+``test_mode``      in    1                 test mode: reset synchronizers bypassed
+``scan_in``        in    16                scan chain inputs
+``scan_out``       out   16                scan chain outputs (low in functional mode)
+=================  ====  =====  =========  ==================================================
+
+In functional operation ``scan_en`` and ``test_mode`` are held low.
+
+Sample interface
+----------------
+
+A sample moves when ``smp_valid`` and ``smp_ready`` are both high at a rising edge of
+``clk``. ``smp_ready`` is registered and may fall while ``smp_valid`` is high. A sample
+that is not taken must be held, but the block makes no use of that: only transfers count.
+While a lane has a free observation buffer the block takes one sample a cycle. A burst is
+the samples from a transfer with ``smp_sob`` high up to and including the next with
+``smp_eob`` high. Samples alternate in time, two per symbol, so a burst of ``N`` symbols
+has ``2N`` samples.
+
+Framing
+~~~~~~~
+
+Every transfer with ``smp_sob`` high starts a burst and gives it the next sequence number.
+Each burst that starts produces exactly one output record. The table gives the outcome of
+every kind of malformed input.
+
+=======================================  ===================================================
+input                                    outcome
+=======================================  ===================================================
+``2N`` samples, ``N`` in 1..512,         decoded over ``N`` symbols, error flag 0
+sob on the first, eob on the last
+odd sample count ``2N-1``                the missing last sample is taken as zero,
+                                         ``N`` symbols, error flag 1
+sob and eob on one sample                one sample, so ``N = 1``, error flag 1
+sob inside a burst (eob missing)         the open burst ends with the sample before, as if
+                                         that had eob (odd count rule applies), error flag
+                                         1; the new sob starts the next burst
+more than 1,024 samples                  the burst ends after sample 1,024 (``N = 512``)
+                                         with error flag 1; the samples after it up to and
+                                         including the eob are dropped and counted
+sample outside a burst (sob missing)     dropped and counted, no output
+eob outside a burst                      dropped and counted
+=======================================  ===================================================
+
+A dropped sample is taken from the port like any other, so it never stalls the input.
+
+Configuration capture
+~~~~~~~~~~~~~~~~~~~~~
+
+Each burst uses the active configuration (taps, observation shift, permutation
+parameters, iteration count, start parity) that is in force in the cycle of its first
+sample's transfer at the port. A commit that takes effect in the same cycle as that
+transfer applies to the following bursts, not to this one. The configuration is kept with
+the burst until its last word has left, so commits never affect a burst that has started,
+even one waiting in the skid buffer for a free lane.
+
+Lane choice
+~~~~~~~~~~~
+
+A starting burst goes to a lane with both observation buffers free, the lowest-numbered
+such lane first, else to a lane with one free buffer, again the lowest-numbered first. If
+no buffer is free the burst waits in the two-entry skid buffer and ``smp_ready`` falls.
+
+Output interface
+----------------
+
+A word moves when ``dec_valid`` and ``dec_ready`` are both high at a rising edge of
+``clk``. ``dec_valid``, ``dec_data``, ``dec_last`` and ``dec_desc`` come from registers
+and hold while ``dec_ready`` is low. Bursts leave whole, in the order of their sequence
+numbers, each as ``W = ceil(N/32)`` words with ``dec_last`` on the last. Word ``w`` holds
+decoded bits ``32w`` to ``32w+31``, bit ``32w`` in bit 0. Bits at and beyond ``N`` in the
+last word are zero.
+
+Descriptor
+~~~~~~~~~~
+
+=======  =========================================================================
+bits     field
+=======  =========================================================================
+9:0      symbol count ``N`` (1 to 512)
+13:10    iteration count used
+15:14    lane that decoded the burst
+16       error flag (a malformed burst, see framing)
+17       reserved, 0 in A0 (decision-changed flag in A1)
+23:18    sequence number, modulo 64, 0 for the first burst after a core reset
+=======  =========================================================================
+
+Register port
+-------------
+
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The
+block performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid
+while ``reg_ack`` is high. The host then lowers ``reg_req``, and the block lowers
+``reg_ack``. The host keeps ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable from raising
+``reg_req`` until ``reg_ack`` rises, and raises ``reg_req`` again only after ``reg_ack``
+has fallen. All signals are sampled on ``reg_clk``. Each access is performed exactly once
+in the core, and a write takes effect in the core before ``reg_ack`` rises. An access takes
+about ten ``reg_clk`` cycles.
+
+The shell holds the address, direction and write data in flops that have no functional
+reset and load only while the handshake is idle. The core holds the read data in flops
+that have no functional reset and load only at the access. So a reset of either side can
+never turn an access into one with another address or value.
+
+Registers
+~~~~~~~~~
+
+Addresses are word addresses. Unlisted addresses read as zero and ignore writes. Writes to
+read-only registers are ignored. The staging registers take effect together on a commit.
+
+=======  ============  ====  ==========================================================
+addr     name          type  contents (reset value)
+=======  ============  ====  ==========================================================
+0x00     ID            RO    0x43504D00 + LANES
+0x01     CONTROL       RW    3:0 iterations (8), 4 start parity (0), 11:8 observation
+                             shift (8); staging
+0x02     PERMUTATION   RW    8:0 f1 (31), 24:16 f2 (64); staging
+0x04     TAPS0_LO      RW    pulse 0 taps 0 to 3, tap j in bits 8j+7:8j (0); staging
+0x05     TAPS0_HI      RW    pulse 0 taps 4 to 7 (0); staging
+0x06     TAPS1_LO      RW    pulse 1 taps 0 to 3 (0); staging
+0x07     TAPS1_HI      RW    pulse 1 taps 4 to 7 (0); staging
+0x08     COMMIT        WO    writing 1 to bit 0 copies every staging register to its
+                             active copy in one cycle; reads as 0
+0x09     STATUS        RO    LANES-1:0 lane busy, 16 a burst is open at the input
+0x0A     BURSTS_IN     RO    bursts started, modulo 2^32 (0)
+0x0B     BURSTS_OUT    RO    bursts whose last word has left (0)
+0x0C     ERRORS        RO    bursts with the error flag (0)
+0x0D     DROPPED       RO    samples dropped by framing (0)
+0x11     CONTROL_ACT   RO    active copy of CONTROL
+0x12     PERM_ACT      RO    active copy of PERMUTATION
+0x14-17  TAPS_ACT      RO    active copies of TAPS0_LO to TAPS1_HI
+=======  ============  ====  ==========================================================
+
+Forced bits. A write of 0 to the iteration count stores 1. Bit 0 of ``f1`` always reads 1
+and bit 16 (bit 0 of ``f2``) always reads 0, so every stored setting is a permutation. A
+lane is busy from its wake-up before a burst's first sample until its last burst's last
+word has left.
+
+Meeting requests
+~~~~~~~~~~~~~~~~
+
+- A commit and a first-sample transfer in the same cycle: the burst takes the old active
+  set.
+- A counter read and its increment in the same cycle: the read returns the value before
+  the increment.
+- A burst's error flag, the ERRORS count and BURSTS_IN are updated when the burst ends or
+  starts at the input; BURSTS_OUT when its last word leaves. Their order against a read in
+  another cycle is that of the cycles.
+- Two lanes whose bursts finish in the same cycle: the output order is the sequence order
+  and does not depend on which lane finished first.
+- Register accesses are serial by the handshake, so two accesses never meet.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through two-flop
+synchronizers, in ``clk`` and ``reg_clk`` respectively. The register port shell is reset
+by either of them. Each must be held low for at least 80 ns, four ``reg_clk`` periods,
+which covers the synchronizers, the handshake's return to idle on the other side (four
+``clk`` cycles) and every pipeline stage.
+
+While the core is in reset, ``smp_ready`` and ``dec_valid`` are low. While either domain is
+in reset, ``reg_ack`` is low. A port accepts its first transfer in the first cycle after
+the reset's release has passed the synchronizer: ``smp_ready`` rises in the second ``clk``
+cycle after ``rst_n`` rises, and a register request is served from the second ``reg_clk``
+cycle.
+
+========================  ==================================================================
+event                     outcome
+========================  ==================================================================
+core reset                every lane, the skid buffer and the output stop. Samples, bursts
+                          and words in flight are lost. Sequence numbers and counters start
+                          again at 0, and every register, staging and active, returns to
+                          its reset value. A register access in flight is dropped by the
+                          shell too (it is reset as well); if the host holds ``reg_req``,
+                          the access is performed after the reset, exactly once after it,
+                          and a write that had already taken effect before the reset is
+                          cleared by it and applied again.
+register port reset       the shell returns to idle and ``reg_ack`` falls. The core sees the
+alone                     request fall and returns to idle within four ``clk`` cycles. An
+                          access in flight is either performed with its own address and
+                          data or not at all. A request that the host still holds after the
+                          release is served as a new access, once the core side is idle.
+                          Samples and words are not affected.
+both together             as a core reset
+========================  ==================================================================

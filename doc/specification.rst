@@ -1,0 +1,587 @@
+cpm_rx specification
+====================
+
+``cpm_rx`` is the iterative receiver of the return-link demodulator. It takes bursts of
+quaternary partial-response CPM (modulation index 1/4, two samples per symbol, 1 to 512
+symbols) from the burst front end, already corrected for timing, frequency and phase, and
+hands each burst to one of ``LANES`` decoding lanes. A lane filters the burst against the
+two principal Laurent pulses, then alternates a reduced-state inner SISO on the CPM trellis
+with an outer SISO on a rate-1/2 convolutional code. The two exchange extrinsic LLR pairs
+through a symbol-pair permutation for a programmed number of iterations. The decoded bits
+leave in burst order as 32-bit words with a 24-bit descriptor.
+
+The block is implemented flat in IHP SG13G2 at 125 MHz. What is seen at the ports and the
+registers is specified in the interface description. This document
+gives the algorithm bit for bit, the structure of a lane, the decode schedule and the
+physical plan. The Python reference model in ``model/`` follows it exactly.
+
+Sizes
+-----
+
+============================  ===========================================================
+item                          value
+============================  ===========================================================
+lanes (``LANES``)             3
+symbols per burst (N)         1 to 512
+samples                       10-bit signed I and Q, two per symbol, one a transfer
+filter                        two real pulses, eight 8-bit signed taps each
+observations                  8-bit I and Q per pulse, 32 bits a symbol, two a word
+inner trellis                 8 states, 4 branches a state, one step a symbol
+outer code                    8 states, rate 1/2, generators 15 and 17 (octal)
+state metrics                 8 bits, modulo 256, eight a step (64 bits)
+extrinsic LLRs                8 bits signed, one pair a symbol (16 bits)
+iterations (I)                1 to 15, rated at 8
+permutation                   f1*i + f2*i*i mod 512, pruned to N
+macros per lane               one 512x64, two 256x64, two 512x16 two-port
+============================  ===========================================================
+
+Notation
+--------
+
+All arithmetic is on integers. ``sat(x, c)`` clips ``x`` to ``[-c, c]``. ``>>>`` is an
+arithmetic right shift (floor). ``mod8``, ``mod256`` give the non-negative remainder.
+``sdiff8(a, b)`` is ``(a - b) mod 256`` read as a signed 8-bit number. LLRs follow
+``L = log P(b=1) - log P(b=0)``, so a positive LLR favours a one. Metrics are
+correlations, so larger is better and every recursion takes a maximum.
+
+Signal model
+------------
+
+Symbols ``a[n]`` take the values -3, -1, +1, +3 and carry two bits ``(b1, b0)`` in Gray
+order:
+
+=====  =====  ======
+ b1     b0     a
+=====  =====  ======
+ 0      0      -3
+ 0      1      -1
+ 1      1      +1
+ 1      0      +3
+=====  =====  ======
+
+So ``b1`` is the sign bit (1 for a positive symbol) and ``b0`` is 1 for a symbol of
+magnitude one. The phase is counted in steps of pi/4. The accumulated phase after symbol
+``n`` is ``PHI[n] = mod8(PHI[n-1] + a[n])``. Every symbol moves the phase by an odd
+number of steps, so the parity of ``PHI`` alternates. The parity of ``PHI[-1]``, the phase
+before the first symbol, is the burst's start parity ``SP`` (configuration bit, see the
+interface description). The modulator's state at the end of the preamble decides it.
+
+The receiver uses the two principal components of the Laurent decomposition, written
+here as the pseudo-symbols
+
+    ``B0[n] = exp(j*pi/4 * K0[n])`` with ``K0[n] = PHI[n]``
+
+    ``B1[n] = exp(j*pi/4 * K1[n])`` with ``K1[n] = mod8(PHI[n] - 2*s[n-1])``
+
+where ``s[n-1]`` is +1 if ``a[n-1]`` was positive and -1 otherwise (``s[-1]`` is taken
+from the state, see below). The received baseband signal is close to
+``sum_n B0[n] h0(t - nT) + B1[n] h1(t - nT)``. The two real pulses span four symbols
+(eight samples). The test inputs fit ``h0`` and ``h1`` to the modulator's true signal by
+least squares, and load their quantized samples as the taps.
+
+Laurent filter
+--------------
+
+A burst of ``N`` symbols has ``2N`` samples ``r[m] = (ri[m], rq[m])``, ``m = 0 .. 2N-1``.
+Samples outside the burst are zero. For each symbol ``n`` and pulse ``p`` the filter
+forms the correlation with the pulse's taps ``h[p][0..7]`` (8-bit signed)::
+
+    acc_i[p][n] = sum_{j=0..7} h[p][j] * ri[2n + j]
+    acc_q[p][n] = sum_{j=0..7} h[p][j] * rq[2n + j]
+
+``acc`` needs 21 bits. The result is rounded and saturated to the observation
+
+    ``x = sat((acc + R) >>> SH, 127)`` with ``R = 2^(SH-1)`` for ``SH > 0`` and ``R = 0``
+    for ``SH = 0``
+
+where ``SH`` (0 to 15) is the burst's observation shift. A symbol's observation is the
+32-bit field ``{x1q, x1i, x0q, x0i}`` (``x0i`` in bits 7:0). Observation word ``w``
+holds symbol ``2w`` in bits 31:0 and symbol ``2w+1`` in bits 63:32. For odd ``N`` the
+upper half of the last word is zero.
+
+Branch metric projection
+------------------------
+
+The correlation of an observation ``x = (xi, xq)`` with ``exp(j*pi/4*k)`` is
+``P(x, k) = xi*cos(pi*k/4) + xq*sin(pi*k/4)``, computed as
+
+=====  =============================
+ k      P(x, k)
+=====  =============================
+ 0      xi
+ 1      ((xi + xq) * 181) >>> 8
+ 2      xq
+ 3      ((xq - xi) * 181) >>> 8
+ 4      -xi
+ 5      ((-xi - xq) * 181) >>> 8
+ 6      -xq
+ 7      ((xi - xq) * 181) >>> 8
+=====  =============================
+
+181/256 stands for 1/sqrt(2). ``|P| <= 179``.
+
+Inner trellis
+-------------
+
+A trellis of the eight phase values would split into two classes that swap every step
+and never meet. The inner trellis therefore uses only the four phases of the right parity
+at each step, and one bit of the previous symbol, which is the part of the
+partial-response memory that the second pseudo-symbol needs.
+
+The state entering step ``n`` is ``S = 2*p + v`` (``p`` in 0..3, ``v`` in 0..1), with
+
+- parity ``q[n] = SP xor (n mod 2)``, so that ``PHI[n-1] = 2*p + q[n]``,
+- ``v`` = 1 if ``a[n-1]`` was positive.
+
+A branch is a state and a symbol ``a`` (bits ``b1``, ``b0``). It leads to
+
+    ``p' = mod4(p + (a + 2*q[n] - 1) / 2)``, ``v' = b1``, ``S' = 2*p' + v'``
+
+with pseudo-symbol phases
+
+    ``K0 = mod8(2*p + q[n] + a)``, ``K1 = mod8(K0 - 4*v + 2)``.
+
+The trellis is connected. With ``q = 0`` the four symbols move ``p`` by -2, -1, 0, +1, and
+with ``q = 1`` by -1, 0, +1, +2, so each step reaches every ``p'``. ``v'`` is the sign of
+the symbol, and each sign leaves two offsets. Over two steps, ``p`` moves by one offset of
+each parity, and the four sums cover all four values for either sign of the second
+symbol. Every state therefore reaches every state in exactly two steps (depth D = 2), for
+both start parities.
+
+Outer code
+----------
+
+The outer encoder is the feed-forward rate-1/2 code with generators 15 and 17 (octal),
+started in state zero and not terminated. Its state entering step ``k`` is
+``T = 4*u[k-1] + 2*u[k-2] + u[k-3]``. Information bit ``u = u[k]`` gives
+
+    ``c1 = u xor u[k-2] xor u[k-3]``, ``c2 = u xor u[k-1] xor u[k-2] xor u[k-3]``,
+    ``T' = 4*u + (T >> 1)``.
+
+The code bits of step ``k`` become the symbol bits ``b1 = c1``, ``b0 = c2`` of the
+symbol at channel position ``pi(k)``. Any state reaches any state in three steps (D = 3).
+
+Permutation
+-----------
+
+The permutation is the quadratic polynomial ``f(i) = mod512(f1*i + f2*i*i)`` on 512
+positions. It is a permutation of 0..511 for every odd ``f1`` and even ``f2``, and the
+register file forces bit 0 of ``f1`` to one and bit 0 of ``f2`` to zero, so no setting is
+illegal. For a burst of ``N`` symbols the raw index ``i`` runs over 0..511 and every ``i``
+with ``f(i) >= N`` is skipped. The remaining ``i`` in increasing order, numbered
+``k = 0 .. N-1``, define ``pi(k) = f(i_k)``, a permutation of 0..N-1 for every ``N``
+and every setting. A subsequence of a permutation of 0..511 whose values are exactly the
+values below ``N`` is a bijection onto 0..N-1.
+
+``perm_addr`` evaluates ``f`` by recurrence, one raw index a cycle, with no multiplier:
+
+    ``f(i+1) = f(i) + g(i)``, ``g(i+1) = g(i) + 2*f2``, ``f(0) = 0``, ``g(0) = f1 + f2``
+
+and backward from ``f(511) = mod512(f2 - f1)``, ``g(510) = mod512(f1 - 3*f2)``:
+
+    ``f(i-1) = f(i) - g(i-1)``, ``g(i-2) = g(i-1) - 2*f2``
+
+all modulo 512.
+
+Branch metrics and the metric-spread bound
+------------------------------------------
+
+Metrics are kept modulo 256. A maximum of two metrics is taken as ``a`` if
+``sdiff8(a, b) >= 0`` and ``b`` otherwise, which is the true maximum as long as the two
+true values differ by less than 128. The branch metric inputs are clipped so that this
+holds for every comparison of both SISOs, at both starts (A0's equal metrics and A1's
+start offset of 32 on one state).
+
+Inner branch metric for a branch with bits ``(b1, b0)`` and phases ``(K0, K1)``::
+
+    O  = sat(P(x0, K0) + P(x1, K1), 14)
+    La = b1 * A1 + b0 * A0          with A1 = sat(L1, 7), A0 = sat(L0, 7)
+    g  = O + La
+
+where ``(L1, L0)`` is the a-priori pair of the symbol (zero in the first iteration).
+
+Outer branch metric for a branch with code bits ``(c1, c2)``::
+
+    g = c1 * E1 + c2 * E2           with E1 = sat(L1, 15), E2 = sat(L2, 15)
+
+where ``(L1, L2)`` is the inner SISO's extrinsic pair of the symbol at ``pi(k)``.
+
+The bound. Let ``G`` be the largest spread of the branch metrics of one step, ``D`` the
+depth after which every state reaches every state, and ``W0`` the spread of the start
+metrics. After ``D`` steps the spread of the state metrics is at most ``D*G``, whatever
+the start, because the best state's path reaches every state. Before that it is at most
+``W0 + n*G`` after ``n`` steps. A comparison inside the add-compare-select sees at most
+the metric spread plus ``G``.
+
+==========  ===  ====  ====  =====================  ==================================
+SISO         D    G     W0   largest metric spread  largest compared difference
+==========  ===  ====  ====  =====================  ==================================
+inner        2    42    32   84 (74 at step 0)      126 (116 at steps 0 and 1)
+outer        3    30    0    90                     120
+==========  ===  ====  ====  =====================  ==================================
+
+The inner ``G`` is 28 from the clipped observation term and 14 from the a-priori term;
+the outer ``G`` is 30. All are below 128. The backward recursions have the same depths,
+because the trellises are the same read in reverse, and start from equal metrics. The
+model's test ``test_metric_spread`` drives saturated inputs (observations at plus and
+minus 127, LLRs at plus and minus 127) through 512-symbol bursts and checks the spreads
+against this table for both starts.
+
+Forward and backward recursions
+-------------------------------
+
+For a SISO with ``M`` steps, ``alpha[-1]`` is the start vector: all zeros in A0 (the
+inner SISO in A1 adds 32 to one state, see below; the outer SISO always starts at zeros)::
+
+    alpha[n](S') = max over branches (S, a) into S' of  mod256(alpha[n-1](S) + g[n](S, a))
+    beta[M-1](S) = 0 for all S
+    beta[n-1](S) = max over branches (S, a) out of S  of  mod256(beta[n](S') + g[n](S, a))
+
+The maxima are the modulo maxima above. Their value does not depend on the order of the
+comparisons.
+
+The forward pass stores ``alpha[n-1]`` (the vector entering step ``n``) at address ``n``
+of the metric store, eight bytes with state 0 in bits 7:0. For the outer SISO the address
+is the raw index ``i`` of the step.
+
+Extrinsic output
+----------------
+
+At step ``n`` of the backward pass, with ``alpha[n-1]`` read from the metric store and
+``beta[n]`` the current backward vector, every branch gets the 10-bit metric::
+
+    m(S, a) = sdiff8(alpha[n-1](S), alpha[n-1](0)) + g[n](S, a) + sdiff8(beta[n](S'), beta[n](0))
+
+For each bit ``x`` of the branch label, ``M1(x)`` and ``M0(x)`` are the largest ``m``
+over the branches with ``x = 1`` and ``x = 0``. The outputs are
+
+- inner: ``e1 = sat(M1(b1) - M0(b1) - A1, 127)``, ``e0 = sat(M1(b0) - M0(b0) - A0, 127)``,
+  written as the pair ``{e1, e0}`` (``e0`` in bits 7:0) at address ``n`` of the LLR store
+  from inner to outer
+- outer: ``e1 = sat(M1(c1) - M0(c1) - E1, 127)``, ``e2 = sat(M1(c2) - M0(c2) - E2, 127)``,
+  written as ``{e1, e2}`` at address ``pi(k)`` of the LLR store from outer to inner, and
+  the decision ``u[k] = 1`` if ``M1(u) > M0(u)``, else 0.
+
+In the first iteration of a burst the inner a-priori pair is zero, because the store still
+holds the previous burst's values. The outer SISO's a-priori pair at step ``k`` is the
+inner output at address ``pi(k)``. The inner SISO's a-priori pair at step ``n`` is the
+outer output at address ``n``.
+
+Iterations
+----------
+
+One iteration is four passes, in this order: inner forward (``N`` steps), inner backward
+(``N`` steps), outer forward (512 raw steps, ``N`` of them real), outer backward (512 raw
+steps). The decisions of the last outer backward pass are the decoded bits. Bit ``k`` of
+the burst is ``u[k]``. Output word ``w`` holds bits ``32w .. 32w+31``, bit ``32w`` in
+bit 0. Bits at and beyond ``N`` in the last word are zero.
+
+Lane structure
+--------------
+
+A lane holds:
+
+- ``lane_ctrl``: the lane's state, ownership of the two observation buffers, the
+  configuration of each buffer's burst, the pass and iteration sequencing, the addresses
+  and enables of every memory, the decision-register control and the clock-gate enable.
+- ``laurent_filter``: the correlator above, fed one sample a cycle, writing observation
+  words into the free buffer.
+- ``inner_siso`` and ``outer_siso``: branch metrics, the add-compare-select loop, the
+  extrinsic max trees and, for the outer SISO, the decisions.
+- ``perm_addr``: the permutation recurrence, forward and backward, one raw index a cycle,
+  with a skip flag for ``f(i) >= N``.
+- ``decision_reg``: 512 decision flops as a shift register.
+- five memory wrappers: ``obs0`` and ``obs1`` (256x64, ping-pong), ``metric`` (512x64),
+  ``llr_io`` (512x16, inner to outer) and ``llr_oi`` (512x16, outer to inner).
+
+The LLR store of each direction is written on port A by its producer and read on port B
+by its consumer, so neither port needs a multiplexer. Both stores are in channel order:
+the inner SISO addresses them by symbol index and the outer SISO through ``perm_addr``.
+The metric store is written by whichever SISO runs its forward pass and read in reverse by
+its backward pass. The four passes are sequential, so no memory ever sees two accesses on
+one port in a cycle, and no LLR or metric word is read before the pass that writes it has
+ended.
+
+Step pipeline
+~~~~~~~~~~~~~
+
+``lane_ctrl`` issues one step a cycle during a pass as a token: a valid bit, the step's
+address, the first-step and last-step flags and, for the outer SISO, the skip flag. The
+token travels beside the data through a fixed pipeline:
+
+1. address and read enable to the memories
+2. the macros' read (one cycle); every ``*_DOUT`` bit is captured in a flop at the pin,
+   with no logic between
+3. branch metric inputs clipped and registered
+4. branch metrics registered
+5. add-compare-select (the only single-cycle loop); its output vector is registered and
+   written to the metric store in the forward pass
+6. extrinsic sums and max trees, three register stages in the backward pass
+7. extrinsic pair and decision registered, then written with the token's address
+
+A skipped outer step moves through the pipeline as a bubble: the add-compare-select holds
+its vector, and nothing is written. The turnaround ``P`` of a pass is the pipeline depth
+from the first token to the last write, plus one idle cycle between passes. It is at most
+16 cycles.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+Each next state has four candidates, each an 8-bit modulo sum. They are compared in a
+two-level tree of 8-bit subtract-and-select, and the result is registered. Nothing else
+is in the loop. The branch metrics come from registers. At the first step of a forward
+pass the register loads the start vector instead of the recursion.
+
+The inner SISO builds the start logic of bit 5 (the offset of 32) of each of its eight
+state metrics as one ``sg13g2_a21o``, ``X = (A1 and A2) or B1``, with ``A1`` the
+recursion's bit, ``A2`` the inverted start flag and ``B1`` from a tie-low cell. In A0 all
+eight ``B1`` inputs are tied low, so the start vector is all zeros. The respin A1 moves
+one ``B1`` input of each lane from the tie to the start flag, which sets the offset of the
+state that the revised preamble leaves the modulator in, and leaves the loop as long as it
+was. The start parity ``SP`` makes every start state reachable: ``SP`` picks the phase
+class at step 0, and the A1 offset picks one state within it.
+
+Decision register and the decision-changed flag
+-----------------------------------------------
+
+The outer backward pass produces one decision a real step, bit ``N-1`` first.
+``decision_reg`` shifts it in at position 511, so bit ``k`` ends at position ``511-k``
+and output word ``w`` is the slice of positions ``511-32w`` down to ``480-32w``, bit
+reversed so that burst bit ``32w`` is word bit 0.
+
+Every outer backward pass shifts. With two or more iterations, ``lane_ctrl`` adds
+``512-N`` alignment shifts (shifting in zeros) before the final iteration's outer
+backward pass, under that iteration's inner passes where they are long enough. The bit
+that leaves position 0 during the final pass is then the previous iteration's decision for
+the bit that enters. With one iteration there is no alignment. No shift of
+``decision_reg``, alignment or decision, happens until ``out_unit`` has taken every word of
+the lane's previous burst.
+
+A0 provides, beside each lane's spare-cell group, the nets "shift of the final pass",
+"first shift of the final pass" and the burst's iteration count, and a tie-low cell that
+stands for the lane's decision-changed flag. The flag travels as kept flops with the
+lane's burst status into ``out_unit``'s descriptor register and its skid entry, as
+descriptor bit 17, so it is sampled once a burst and cannot change while a word waits at
+the port. In A0 it is always zero. A1 builds it in a spare scan flop of the lane as
+
+    ``flag <= (flag and not first_shift) or (leaving xor entering and final_shift and I > 1)``
+
+and moves the tie-low's load onto that flop.
+
+Decode schedule
+---------------
+
+A pass of ``M`` steps costs ``M + P`` cycles. For ``N = 512`` and ``I = 8``::
+
+    T = I * 4 * (512 + P) + S + W
+      = 32 * (512 + 16) + S + W = 16,896 + S + W
+
+``S`` (configuration, filter flush and the start of the first pass) and ``W`` (16 output
+words) come to under 100 cycles, so a lane needs about 17,000 cycles a burst against the
+budget of 18,500. The bench measures ``lane_cycles``, the largest number of cycles between
+the last words of two successive bursts of one lane, in the sustained workload. Loading
+overlaps decoding: a 512-symbol burst arrives in 1,024 cycles or more into the lane's free
+buffer while the other is decoded.
+
+For short bursts the outer passes still take 512 raw steps each, so a burst of ``N``
+symbols costs about ``I * (2N + 1024 + 4P)`` cycles, plus ``512-N`` alignment cycles where
+they do not hide under the inner passes (``N`` below 171).
+
+Clocks, resets and modes
+------------------------
+
+==========  ==========  ======================  =====================================
+clock       period      uncertainty (hold,      domain
+                        setup)
+==========  ==========  ======================  =====================================
+clk         8.0 ns      0.05, 0.25 ns           everything but the register port shell
+reg_clk     20.0 ns     0.6, 0.6 ns             register port shell
+both        40.0 ns     as above                mode ``shift``
+==========  ==========  ======================  =====================================
+
+``clk`` and ``reg_clk`` are asynchronous. The register handshake crosses in both
+directions through two-flop synchronizers, and the held address, data and read data are
+qualified by them. Each lane's clock is gated by one ``clock_gate`` (``sg13g2_slgcp_1``,
+test enable from ``scan_en``). Its enable is the dispatcher's wake signal for the lane, a
+cycle before the lane's first sample, or the lane's own busy flag, which stays set while
+the lane loads, decodes or holds decisions.
+
+Port budgets count from the mean clock arrival at the port registers. Every port register
+must arrive within 300 ps of that mean (500 ps where macros are on the tree).
+
+Modes: ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1, both clocks
+at 25 MHz). Every flop is a scan flop. The chains are stitched by placement, 15 chains on
+``clk`` and one on ``reg_clk``, so no chain mixes the two clocks, and no chain ends on a
+synchronizer's first stage. ``test_mode`` bypasses the reset synchronizers so that scan
+controls every reset.
+
+Sample interface timing
+-----------------------
+
+The sample inputs arrive 5.2 ns after the clock, and ``smp_ready`` must be out 5.2 ns
+before the next edge, which leaves 8.0 - 5.2 - 0.25 = 2.55 ns inside the block before
+OCV. Every sample input therefore lands in a flop within about 100 um of its pin, and
+``smp_ready`` comes straight from a flop. The next value of ``smp_ready`` depends only on
+the skid buffer's count and the per-lane buffer-free flags held in the dispatcher, so it
+closes between flops of the west strip.
+
+SRAM read timing
+----------------
+
+At the slow corner the macros' clock-to-output is 5.0 to 5.5 ns (256x64) and 6.3 to
+6.7 ns (512x64, 512x16). Against 8.0 ns less 0.25 ns uncertainty, 5% OCV and the capture
+flop's setup, the 512-word macros keep 0.3 to 0.7 ns, and only if a capture flop sits at
+each ``*_DOUT`` pin with no logic between. The macros' inputs have 0.4 to 0.9 ns of
+negative setup, so their clock pins may be clocked early by that much where the read
+paths need it.
+
+Floorplan
+---------
+
+The macros' LEF areas are 0.150 mm2 (512x64), 0.093 mm2 (256x64) and 0.0885 mm2
+(512x16), 0.513 mm2 a lane and 1.54 mm2 in all. With the cell area of about 1.79 mm2, cells
+and macros come to about 3.33 mm2. At 62% starting utilization, spare cells included, the
+core is about 5.37 mm2, about 2,840 by 1,890 um. The outline is fixed at RTL freeze from
+the measured cell area.
+
+The lanes are horizontal bands about 630 um high across the full width, lane 0 north,
+because each lane's data flows west to east. Each band has its two observation buffers in a
+row on its north side (R0, pins facing south) and its LLR and metric stores on its south
+side (MX, pins facing north), all with the pin edge facing the band. Neighbouring bands'
+rows stand back to back. The rows are staggered along the data flow: the observation row
+runs from about x = 300 to 1,900 um (two macros, 30 um gap), and the LLR and metric row
+from about 700 to 2,350 um (``llr_oi``, ``metric``, ``llr_io``, 30 um gaps). Every macro
+has a 10 um halo. No macro stands in the west strip, which holds the sample flops, the
+dispatcher (centred on the sample pins) and the filters. The inner SISO sits between the
+observation row's east half and ``llr_oi``, the outer SISO in front of the metric store's
+east half and ``llr_io``, and the decision register east of the rows, next to the
+output port on the east edge.
+
+=============  ===========================  =========================================
+interface      edge                         ports
+=============  ===========================  =========================================
+samples        west                         ``smp_*``, ``clk``, ``rst_n``
+output         east                         ``dec_*``
+registers      south, west of the macros    ``reg_*``, ``reg_clk``, ``reg_rst_n``
+test           north, east of the macros    ``scan_en``, ``test_mode``, ``scan_*``
+=============  ===========================  =========================================
+
+Power grid
+----------
+
+Metal1 rails, Metal5 straps that cross the SRAMs' Metal4 supply pins, and TopMetal1 straps
+over the whole core carry the supplies. The block's supply pins are on TopMetal1, and
+nothing is drawn on TopMetal2. Signals use Metal1 to Metal5. The strap widths and pitches
+follow from the typical-corner power for a static drop of 3% per rail. The derivation is
+given with the first measured power in the run records.
+
+Spare cells
+-----------
+
+Spare cells are at least 2% of the cell area, in mixed groups spread over the core, with
+one group within 60 um of each lane's add-compare-select and one beside each decision
+register. Each group holds at least two scan flops on its lane's gated clock, stitched into
+a chain, and has its inputs tied. They are placed after global placement and before the
+clock tree.
+
+Unit interfaces
+---------------
+
+The units meet at the signals below. All are in ``clk`` (a lane's in its gated clock) and
+registered at the sender unless the table says otherwise.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+``cfg`` is 155 bits, the same layout in ``cfg_regs`` (active set), the dispatcher's
+snapshot and each lane buffer's copy.
+
+=========  ===============================================================
+bits       field
+=========  ===============================================================
+127:0      taps, pulse 0 tap j at 8j+7:8j, pulse 1 tap j at 64+8j+7:64+8j
+131:128    observation shift SH
+140:132    f1
+149:141    f2
+153:150    iteration count I (1 to 15)
+154        start parity SP
+=========  ===============================================================
+
+Dispatcher to lane ``L``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ==================================================================
+signal              width  meaning
+==================  =====  ==================================================================
+``wake[L]``         1      the dispatcher holds a buffer of this lane (from the cycle before
+                           the first sample until ``release``)
+``smp_valid[L]``    1      a sample for this lane
+``smp_first``       1      with ``smp_valid``: first sample of a burst
+``smp_i, smp_q``    10+10  the sample (shared by all lanes)
+``smp_cfg``         155    with ``smp_first``: the burst's configuration snapshot
+``smp_seq``         6      with ``smp_first``: the burst's sequence number
+``end_valid[L]``    1      the open burst of this lane ends; with ``smp_valid`` the sample of
+                           the same cycle is its last, alone it ends after the previous one
+``end_error``       1      with ``end_valid``: the error flag (odd count, missing eob, too
+                           long), computed by the dispatcher
+``release[L]``      1      lane to dispatcher, a pulse: an observation buffer is free again
+==================  =====  ==================================================================
+
+The dispatcher counts reserved buffers per lane itself (up on a first sample, down on
+``release``), so its free flags are exact without a round trip. It never sends a first
+sample in the cycle of an ``end_valid`` alone, and never more than 1,024 samples a burst.
+The lane counts the samples of a burst and takes ``N = ceil(count / 2)``.
+
+Lane to output unit
+~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ==================================================================
+signal              width  meaning
+==================  =====  ==================================================================
+``out_ready``       1      a decoded burst is held in ``decision_reg``
+``out_desc``        24     its descriptor
+``out_index``       4      from ``out_unit``: word index (combinational select)
+``out_word``        32     the word at ``out_index``, bits beyond ``N`` zero
+``out_done``        1      from ``out_unit``, a pulse: the burst's last word has been taken
+``busy``            1      the lane loads, decodes or holds decisions (status and clock gate)
+==================  =====  ==================================================================
+
+The dispatcher's order FIFO (eight entries of a lane number, pushed at each first sample)
+tells ``out_unit`` which lane's burst is next. ``out_unit`` pops it on ``out_done``.
+
+Register access in the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_port`` turns the handshake into a single-cycle access ``acc_valid``, ``acc_we``,
+``acc_addr[7:0]``, ``acc_wdata[31:0]`` towards ``cfg_regs``, and captures
+``acc_rdata[31:0]`` (combinational in ``cfg_regs``) in its core-side read data flops in the
+same cycle.
+
+SISO step token
+~~~~~~~~~~~~~~~
+
+``lane_ctrl`` drives, in the same cycle, the memories' read addresses and enables and a
+step token to the active SISO. Every memory wrapper registers its read data at the macro's
+pins, so the data of a read issued in cycle ``t`` is at the wrapper's output in cycle
+``t+2``. The SISO delays the token by two cycles to meet its data.
+
+==================  =====  ==================================================================
+token field         width  meaning
+==================  =====  ==================================================================
+``tok_valid``       1      a step (for the outer SISO, a raw index)
+``tok_backward``    1      0 forward pass, 1 backward pass
+``tok_first``       1      first token of the pass
+``tok_last``        1      last token of the pass
+``tok_skip``        1      outer only: ``f(i) >= N``, a bubble
+``tok_index``       9      inner: symbol ``n``; outer: raw index ``i`` (metric address)
+``tok_perm``        9      outer only: ``f(i)`` (LLR address)
+``tok_zero_prior``  1      inner only: first iteration, a-priori forced to zero
+==================  =====  ==================================================================
+
+The inner SISO also takes the burst's ``SP``. It selects the observation half by
+``tok_index[0]`` and the parity as ``SP xor tok_index[0]``. A first token loads the
+recursion register with the start vector one cycle before the first step uses it. A SISO
+answers with write requests (enable, address, data) for the metric store (forward pass)
+and for its LLR store (backward pass, port A), the outer SISO with ``dec_valid`` and
+``dec_bit`` for ``decision_reg``, and both with ``pass_done``, a pulse in the cycle after
+the last token's last write.
