@@ -1,0 +1,643 @@
+"""Tests of the reference model: metric bounds, permutation, decoding, framing, cases."""
+
+import itertools
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+# The model package sits at the repository root, which plain pytest leaves off the path
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model import generate, laurent, modulator, permutation
+from model import receiver as rx
+from model.config import Config
+from model.framing import frame
+
+STEPS = 512
+SATURATED = 127
+
+# Metric-spread bounds of the specification's table
+INNER_BOUNDS = {"spread": 84, "spread_first": 74, "compared": 126, "compared_early": 116}
+OUTER_BOUNDS = {"spread": 90, "compared": 120}
+
+
+# Saturated input patterns
+
+def inner_path(count, start_parity, rng):
+    """Symbols of a random path with the K0, K1 phases and bits of each step."""
+    symbols = rng.choice(rx.SYMBOLS, count)
+    k0, k1 = modulator.pseudo_phases(symbols, 2 * int(rng.integers(0, 4)) + start_parity)
+    bits = np.array([rx.SYMBOL_BITS[int(a)] for a in symbols])
+    return k0, k1, bits
+
+
+def phase_vector(k):
+    """Observation at full scale pointing at phase k, components in -127, 0, 127."""
+    angle = np.pi / 4 * np.asarray(k)
+    return np.stack([np.rint(np.cos(angle)), np.rint(np.sin(angle))], -1).astype(int) * SATURATED
+
+
+def inner_patterns(start_parity, rng):
+    """Observation and a-priori patterns of 512 steps at plus and minus 127."""
+    k0, k1, bits = inner_path(STEPS, start_parity, rng)
+    matched = np.concatenate([phase_vector(k0), phase_vector(k1)], -1)
+    signs = np.array([1, -1, 1, -1])
+    alternate = np.where(np.arange(STEPS)[:, None] % 2 == 0, 1, -1) * signs * SATURATED
+    observations = [
+        np.full((STEPS, 4), SATURATED),
+        np.full((STEPS, 4), -SATURATED),
+        np.broadcast_to(signs * SATURATED, (STEPS, 4)),
+        alternate,
+        matched,
+        -matched,
+        rng.choice([-SATURATED, SATURATED], (STEPS, 4)),
+        rng.choice([-SATURATED, 0, SATURATED], (STEPS, 4)),
+        rng.integers(-SATURATED, SATURATED + 1, (STEPS, 4)),
+    ]
+    priors = [
+        np.zeros((STEPS, 2), dtype=int),
+        np.full((STEPS, 2), SATURATED),
+        np.full((STEPS, 2), -SATURATED),
+        np.broadcast_to([SATURATED, -SATURATED], (STEPS, 2)),
+        (2 * bits - 1) * SATURATED,
+        (1 - 2 * bits) * SATURATED,
+        rng.choice([-SATURATED, SATURATED], (STEPS, 2)),
+    ]
+    pairs = list(itertools.product(observations, priors))
+    return np.stack([o for o, _ in pairs]), np.stack([p for _, p in pairs])
+
+
+def outer_patterns(rng):
+    bits = rng.integers(0, 2, STEPS)
+    c1, c2 = modulator.encode(bits)
+    matched = np.stack([2 * c1 - 1, 2 * c2 - 1], -1) * SATURATED
+    return np.stack([
+        np.full((STEPS, 2), SATURATED),
+        np.full((STEPS, 2), -SATURATED),
+        np.broadcast_to([SATURATED, -SATURATED], (STEPS, 2)),
+        np.where(np.arange(STEPS)[:, None] % 2 == 0, SATURATED, -SATURATED) * np.ones((1, 2), int),
+        matched,
+        -matched,
+        rng.choice([-SATURATED, SATURATED], (STEPS, 2)),
+        rng.choice([-SATURATED, 0, SATURATED], (STEPS, 2)),
+        rng.integers(-SATURATED, SATURATED + 1, (STEPS, 2)),
+    ])
+
+
+# Greedy adversary
+
+INNER_CANDIDATES = (
+    np.array(list(itertools.product((-SATURATED, 0, SATURATED), repeat=4)) * 9),
+    np.repeat(np.array(list(itertools.product((-SATURATED, 0, SATURATED), repeat=2))), 81, 0),
+)
+OUTER_CANDIDATES = np.array(list(itertools.product((-SATURATED, 0, SATURATED), repeat=2)))
+
+
+def adversary(candidate_gammas, sections, start, backward, objective):
+    """Pick, step by step, the input that maximizes the spread or the compared difference.
+
+    candidate_gammas[n] holds the branch metrics of every candidate input at step n, and
+    start is a batch of start vectors. Returns the chosen candidate index per step.
+    """
+    metric = np.array(start, dtype=np.int64)
+    choices = np.zeros((len(metric), len(sections)), dtype=int)
+    order = range(len(sections) - 1, -1, -1) if backward else range(len(sections))
+    for n in order:
+        section = sections[n]
+        ends, groups = (section.target, section.outgoing) if backward else (section.source,
+                                                                           section.incoming)
+        grouped = (metric[:, None, ends] + candidate_gammas[n][None])[..., groups]
+        following = grouped.max(-1)
+        if objective == "spread":
+            score = following.max(-1) - following.min(-1)
+        else:
+            score = (grouped.max(-1) - grouped.min(-1)).max(-1)
+        choices[:, n] = score.argmax(-1)
+        metric = following[np.arange(len(metric)), choices[:, n]]
+    return choices
+
+
+# Bound checks
+
+def measure(recursion, backward=False):
+    """Largest spread and compared difference, and whether the modulo metrics are exact.
+
+    The early figures are those of the first one or two steps that the pass computes.
+    """
+    exact = np.array_equal(recursion.vectors, recursion.true_vectors & 0xFF)
+    spread, compared = recursion.spread, recursion.compared
+    if backward:
+        spread, compared = spread[..., ::-1], compared[..., ::-1]
+    return {
+        "spread": int(spread.max()),
+        "spread_first": int(spread[..., 0].max()),
+        "compared": int(compared.max()),
+        "compared_early": int(compared[..., :2].max()),
+        "exact": exact,
+    }
+
+
+def violations(figures, bounds):
+    found = [f"{key} {figures[key]} > {bound}" for key, bound in bounds.items()
+             if figures[key] > bound]
+    if not figures["exact"]:
+        found.append("modulo metrics differ from the true metrics")
+    return found
+
+
+def merge(figures):
+    merged = {key: max(f[key] for f in figures) for key in INNER_BOUNDS}
+    merged["exact"] = all(f["exact"] for f in figures)
+    return merged
+
+
+def inner_starts():
+    """A0's zeros and A1's offset on each of the eight states."""
+    return np.stack([rx.start_vector()] + [rx.start_vector(state) for state in range(8)])
+
+
+def inner_spread_figures(start_parity, rng, observation_clip=rx.OBSERVATION_CLIP):
+    """Spread figures of the inner SISO over patterns and the adversary, both directions."""
+    sections = [rx.INNER[q][0] for q in rx.inner_parities(STEPS, start_parity)]
+    starts = inner_starts()
+    figures = []
+
+    observations, priors = inner_patterns(start_parity, rng)
+    gammas = rx.inner_branch_metrics(observations, priors, start_parity, observation_clip)
+    batched = np.broadcast_to(gammas, (len(starts),) + gammas.shape)
+    figures.append(measure(rx.forward_recursion(batched, sections, starts[:, None], track=True)))
+    figures.append(measure(rx.backward_recursion(gammas, sections, track=True), backward=True))
+
+    observation_set, prior_set = (values[:, None] for values in INNER_CANDIDATES)
+    candidates = [
+        rx.inner_branch_metrics(observation_set, prior_set, int(q), observation_clip)[:, 0]
+        for q in rx.inner_parities(STEPS, start_parity)
+    ]
+    for objective in ("spread", "compared"):
+        choices = adversary(candidates, sections, starts, False, objective)
+        chosen = np.stack([candidates[n][choices[:, n]] for n in range(STEPS)], 1)
+        figures.append(measure(rx.forward_recursion(chosen, sections, starts, track=True)))
+        choices = adversary(candidates, sections, starts[:1], True, objective)
+        chosen = np.stack([candidates[n][choices[:, n]] for n in range(STEPS)], 1)
+        figures.append(measure(rx.backward_recursion(chosen, sections, track=True), backward=True))
+    return merge(figures)
+
+
+def outer_spread_figures(rng):
+    sections = [rx.OUTER] * STEPS
+    gammas = rx.outer_branch_metrics(outer_patterns(rng))
+    figures = [measure(rx.forward_recursion(gammas, sections, track=True)),
+               measure(rx.backward_recursion(gammas, sections, track=True), backward=True)]
+    candidates = [rx.outer_branch_metrics(OUTER_CANDIDATES)] * STEPS
+    for objective in ("spread", "compared"):
+        for backward in (False, True):
+            choices = adversary(candidates, sections, np.zeros((1, 8)), backward, objective)
+            chosen = np.stack([candidates[n][choices[:, n]] for n in range(STEPS)], 1)
+            run = rx.backward_recursion if backward else rx.forward_recursion
+            figures.append(measure(run(chosen, sections, track=True), backward))
+    return merge(figures)
+
+
+@pytest.mark.parametrize("siso,start_parity", [("inner", 0), ("inner", 1), ("outer", None)])
+def test_metric_spread(siso, start_parity):
+    if siso == "inner":
+        figures = inner_spread_figures(start_parity, np.random.default_rng(100 + start_parity))
+        bounds = INNER_BOUNDS
+    else:
+        figures = outer_spread_figures(np.random.default_rng(200))
+        bounds = OUTER_BOUNDS
+    print(f"{siso} SISO, start parity {start_parity}: {figures}")
+    assert violations(figures, bounds) == []
+
+
+def table_bounds(observation_clip=rx.OBSERVATION_CLIP, inner_prior_clip=rx.INNER_PRIOR_CLIP,
+                 outer_prior_clip=rx.OUTER_PRIOR_CLIP, start_offset=rx.START_OFFSET):
+    """The spread table derived from the clips: D*G, W0+G, and the spread plus G."""
+    inner_g = 2 * observation_clip + 2 * inner_prior_clip
+    outer_g = 2 * outer_prior_clip
+    inner = {"spread": 2 * inner_g, "spread_first": start_offset + inner_g,
+             "compared": 3 * inner_g, "compared_early": start_offset + 2 * inner_g}
+    outer = {"spread": 3 * outer_g, "compared": 4 * outer_g}
+    return inner, outer
+
+
+def table_violations(inner, outer):
+    return [f"{name} {key} {value} >= 128" for name, table in (("inner", inner), ("outer", outer))
+            for key, value in table.items() if value >= 128]
+
+
+def test_table_bounds():
+    inner, outer = table_bounds()
+    assert inner == INNER_BOUNDS and outer == OUTER_BOUNDS
+    assert table_violations(inner, outer) == []
+
+
+def test_table_check_detects_wider_clip():
+    assert table_violations(*table_bounds(observation_clip=15)) == ["inner compared 132 >= 128"]
+
+
+def test_spread_check_detects_unclipped_observations():
+    figures = inner_spread_figures(0, np.random.default_rng(100), observation_clip=180)
+    print(f"inner without the observation clip: {figures}")
+    assert "modulo metrics differ from the true metrics" in violations(figures, INNER_BOUNDS)
+
+
+def test_modulo_max_order_free():
+    rng = np.random.default_rng(7)
+    base = rng.integers(0, 1 << 16, (1000, 1))
+    values = base + rng.integers(0, 128, (1000, 4))
+    for order in itertools.permutations(range(4)):
+        assert np.array_equal(rx.modulo_max(values[:, order] & 0xFF), values.max(-1) & 0xFF)
+
+
+# Trellises
+
+def reachable(sections):
+    reach = np.eye(8, dtype=bool)
+    for section in sections:
+        step = np.zeros((8, 8), dtype=bool)
+        step[section.source, section.target] = True
+        reach = (reach.astype(int) @ step.astype(int)) > 0
+    return reach
+
+
+@pytest.mark.parametrize("start_parity", [0, 1])
+def test_inner_trellis_depth(start_parity):
+    sections = [rx.INNER[q][0] for q in rx.inner_parities(3, start_parity)]
+    assert not reachable(sections[:1]).all()
+    assert reachable(sections[:2]).all()
+    for section in sections:
+        assert section.incoming.shape == (8, 4) and section.outgoing.shape == (8, 4)
+
+
+def test_outer_trellis_depth():
+    assert not reachable([rx.OUTER] * 2).all()
+    assert reachable([rx.OUTER] * 3).all()
+
+
+def test_inner_trellis_follows_phase():
+    rng = np.random.default_rng(3)
+    for start_parity in (0, 1):
+        symbols = rng.choice(rx.SYMBOLS, 200)
+        start_phase = 2 * int(rng.integers(0, 4)) + start_parity
+        previous = rng.choice([-1, 1])
+        k0, k1 = modulator.pseudo_phases(symbols, start_phase)
+        state = 2 * (start_phase >> 1) + int(previous > 0)
+        for n, symbol in enumerate(symbols):
+            q = start_parity ^ (n & 1)
+            section, phases0, phases1 = rx.INNER[q]
+            branch = 4 * state + rx.SYMBOLS.index(int(symbol))
+            assert (phases0[branch], phases1[branch]) == (k0[n], k1[n])
+            state = section.target[branch]
+
+
+def test_projection():
+    values = np.arange(-127, 128)
+    xi, xq = np.meshgrid(values, values)
+    for k in range(8):
+        projected = rx.project(xi, xq, k)
+        exact = xi * np.cos(np.pi * k / 4) + xq * np.sin(np.pi * k / 4)
+        assert np.abs(projected - exact).max() < 1.5
+        assert projected.min() >= -180 and projected.max() <= 179
+
+
+# Scalar reference of the SISO equations
+
+def scalar_projection(xi, xq, k):
+    return [xi, ((xi + xq) * 181) >> 8, xq, ((xq - xi) * 181) >> 8,
+            -xi, ((-xi - xq) * 181) >> 8, -xq, ((xi - xq) * 181) >> 8][k]
+
+
+def clip(value, limit):
+    return max(-limit, min(limit, value))
+
+
+def signed8(value):
+    return ((value + 128) & 0xFF) - 128
+
+
+def scalar_siso(branches, steps, start, prior_clips, decide):
+    """Forward, backward and extrinsic pass written straight from the equations.
+
+    branches(n) lists (S, S', label bits, g) of step n.
+    """
+    alpha = [list(start)]
+    for n in range(steps):
+        following = [None] * 8
+        for state, target, _, g in branches(n):
+            candidate = (alpha[-1][state] + g) % 256
+            if following[target] is None or signed8(candidate - following[target]) >= 0:
+                following[target] = candidate
+        alpha.append(following)
+
+    beta = [[0] * 8]
+    for n in range(steps - 1, 0, -1):
+        previous = [None] * 8
+        for state, target, _, g in branches(n):
+            candidate = (beta[0][target] + g) % 256
+            if previous[state] is None or signed8(candidate - previous[state]) >= 0:
+                previous[state] = candidate
+        beta.insert(0, previous)
+
+    extrinsic, decisions = [], []
+    for n in range(steps):
+        best = {}
+        for state, target, labels, g in branches(n):
+            m = (signed8(alpha[n][state] - alpha[n][0]) + g
+                 + signed8(beta[n][target] - beta[n][0]))
+            for bit, value in enumerate(labels):
+                best[bit, value] = max(best.get((bit, value), -1024), m)
+        differences = [best[bit, 1] - best[bit, 0] for bit in range(len(labels))]
+        if decide:
+            decisions.append(int(differences[0] > 0))
+            differences = differences[1:]
+        extrinsic.append([clip(d - p, 127) for d, p in zip(differences, prior_clips(n))])
+    return alpha[:-1], beta, extrinsic, decisions
+
+
+def scalar_inner(observations, priors, start_parity, start):
+    def branches(n):
+        x0i, x0q, x1i, x1q = (int(v) for v in observations[n])
+        a1, a0 = clip(int(priors[n][0]), 7), clip(int(priors[n][1]), 7)
+        q = start_parity ^ (n % 2)
+        for state in range(8):
+            p = state >> 1
+            for symbol in (-3, -1, 1, 3):
+                b1, b0 = rx.SYMBOL_BITS[symbol]
+                k0 = (2 * p + q + symbol) % 8
+                k1 = (k0 - 4 * b1 + 2) % 8
+                o = clip(scalar_projection(x0i, x0q, k0) + scalar_projection(x1i, x1q, k1), 14)
+                target = 2 * ((p + (symbol + 2 * q - 1) // 2) % 4) + b1
+                yield state, target, (b1, b0), o + b1 * a1 + b0 * a0
+
+    def prior_clips(n):
+        return [clip(int(v), 7) for v in priors[n]]
+
+    return scalar_siso(branches, len(observations), start, prior_clips, False)
+
+
+def scalar_outer(priors):
+    def branches(k):
+        e1, e2 = clip(int(priors[k][0]), 15), clip(int(priors[k][1]), 15)
+        for state in range(8):
+            u1, u2, u3 = state >> 2, (state >> 1) & 1, state & 1
+            for u in (0, 1):
+                c1, c2 = u ^ u2 ^ u3, u ^ u1 ^ u2 ^ u3
+                yield state, 4 * u + (state >> 1), (u, c1, c2), c1 * e1 + c2 * e2
+
+    def prior_clips(k):
+        return [clip(int(v), 15) for v in priors[k]]
+
+    return scalar_siso(branches, len(priors), [0] * 8, prior_clips, True)
+
+
+@pytest.mark.parametrize("start_parity,start_state", [(0, None), (1, None), (0, 3), (1, 6)])
+def test_inner_pass_matches_scalar_reference(start_parity, start_state):
+    rng = np.random.default_rng(30 + start_parity)
+    observations = rng.integers(-40, 41, (41, 4))
+    observations[::7] = rng.choice([-127, 127], (6, 4))
+    priors = rng.integers(-127, 128, (41, 2))
+    forward = rx.inner_forward(observations, priors, start_parity, start_state)
+    backward = rx.inner_backward(forward, start_parity)
+    alpha, beta, extrinsic, _ = scalar_inner(observations, priors, start_parity,
+                                             rx.start_vector(start_state))
+    assert forward.alpha.tolist() == alpha
+    assert backward.beta.tolist() == beta
+    assert backward.extrinsic.tolist() == extrinsic
+
+
+def test_outer_pass_matches_scalar_reference():
+    rng = np.random.default_rng(40)
+    priors = rng.integers(-127, 128, (57, 2))
+    priors[::5] = rng.choice([-127, 127], (12, 2))
+    forward = rx.outer_forward(priors)
+    backward = rx.outer_backward(forward)
+    alpha, beta, extrinsic, decisions = scalar_outer(priors)
+    assert forward.alpha.tolist() == alpha
+    assert backward.beta.tolist() == beta
+    assert backward.extrinsic.tolist() == extrinsic
+    assert backward.decisions.tolist() == decisions
+
+
+def test_trace_links_the_stores():
+    rng = np.random.default_rng(41)
+    config = Config(taps0=(55, 82, 55, 9, 0, 0, 0, 0), shift=11, iterations=3, f1=105, f2=38)
+    result = rx.decode(rng.integers(-200, 200, (90, 2)), config, trace=True)
+    _, positions = permutation.pruned(45, 105, 38)
+    for (inner, outer), (following, _) in zip(result.passes, result.passes[1:]):
+        assert np.array_equal(outer.priors, rx.sat(inner.extrinsic[positions], 15))
+        stored = np.zeros((45, 2), dtype=int)
+        stored[positions] = outer.extrinsic
+        assert np.array_equal(following.priors, rx.sat(stored, 7))
+    assert not result.passes[0][0].priors.any()
+    assert rx.metric_word([1, 2, 3, 4, 5, 6, 7, 255]) == 0xFF07060504030201
+    assert rx.llr_word((-1, 2)) == 0xFF02
+
+
+# Filter and configuration
+
+def test_filter_rounding_and_packing():
+    config = Config(taps0=(1, 0, 0, 0, 0, 0, 0, 0), taps1=(0, -1, 0, 0, 0, 0, 0, 0), shift=2)
+    samples = [(5, -6), (6, 7), (-2, 2), (511, -512)]
+    observations = rx.filter(samples, config)
+    assert observations.tolist() == [[1, -1, -1, -2], [0, 1, -127, 127]]
+    assert rx.observation_words(observations) == [0xFEFFFF01 | (0x7F810100 << 32)]
+
+    config = Config(taps0=(127,) * 8, taps1=(-128,) * 8, shift=0)
+    observations = rx.filter([(511, -512)] * 7, config)
+    assert observations[0].tolist() == [127, -127, -127, 127]
+    assert len(observations) == 4 and len(rx.observation_words(observations)) == 2
+
+    config = Config(taps0=(3,) + (0,) * 7, taps1=(0,) * 8, shift=1)
+    assert rx.filter([(1, -1), (0, 0)], config)[0, :2].tolist() == [2, -1]
+
+
+def test_register_forcing():
+    config = Config.from_registers(0x807F0102, 0, 0xFF, 0, 0x0B10, 0x00410020)
+    assert config.taps0[:4] == (2, 1, 127, -128) and config.taps1[0] == -1
+    assert (config.iterations, config.start_parity, config.shift) == (1, 1, 11)
+    assert (config.f1, config.f2) == (33, 64)
+    assert Config.from_registers(*config.registers()) == config
+    assert config.bus() >> 150 == 0x11
+
+
+# Permutation
+
+SETTINGS = [(31, 64), (0, 0), (1, 0), (511, 510), (105, 38), (2, 65), (17, 1), (256, 257)]
+
+
+@pytest.mark.parametrize("f1_raw,f2_raw", SETTINGS)
+def test_pruned_permutation_is_bijection(f1_raw, f2_raw):
+    config = Config.from_registers(0, 0, 0, 0, 8, f1_raw | (f2_raw << 16))
+    assert config.f1 % 2 == 1 and config.f2 % 2 == 0
+    values = np.array(permutation.direct(config.f1, config.f2))
+    assert sorted(values) == list(range(512))
+    for n in range(1, 513):
+        raw, positions = permutation.pruned(n, config.f1, config.f2)
+        assert sorted(positions) == list(range(n))
+        assert raw == sorted(raw)
+        assert np.array_equal(values[raw], positions)
+
+
+@pytest.mark.parametrize("f1_raw,f2_raw", SETTINGS)
+def test_recurrence_matches_direct(f1_raw, f2_raw):
+    config = Config.from_registers(0, 0, 0, 0, 8, f1_raw | (f2_raw << 16))
+    direct = permutation.direct(config.f1, config.f2)
+    assert permutation.recurrence_forward(config.f1, config.f2) == direct
+    assert permutation.recurrence_backward(config.f1, config.f2) == direct[::-1]
+
+
+def test_recurrence_all_settings():
+    for f1 in range(1, 512, 2):
+        for f2 in range(0, 512, 34):
+            direct = permutation.direct(f1, f2)
+            assert permutation.recurrence_forward(f1, f2) == direct
+            assert permutation.recurrence_backward(f1, f2) == direct[::-1]
+
+
+# Decoding
+
+@pytest.fixture(scope="module")
+def scaling():
+    return laurent.choose_scaling(np.random.default_rng(generate.SCALING_SEED))
+
+
+def bit_errors(scaling, symbols, esn0_db, iterations, seed, **settings):
+    rng = np.random.default_rng(seed)
+    config = scaling.config(iterations=iterations, **settings)
+    bits, channel, preamble, start_phase = modulator.random_burst(
+        symbols, config.f1, config.f2, config.start_parity, rng)
+    samples = modulator.quantize(modulator.waveform(channel, preamble, start_phase),
+                                 scaling.amplitude, esn0_db, rng)
+    result = rx.decode(samples, config)
+    assert result.n == symbols and result.error == 0
+    assert result.words == rx.pack_words(result.bits)
+    return [int((history != bits).sum()) for history in result.history]
+
+
+def test_scaling(scaling):
+    assert scaling.nmse < 0.1
+    assert 10 <= scaling.quantile <= 12 and scaling.largest <= 16
+    assert max(map(abs, scaling.taps0 + scaling.taps1)) <= 127
+
+
+@pytest.mark.parametrize("symbols,start_parity,f1,f2",
+                         [(512, 0, 31, 64), (512, 1, 105, 38), (300, 0, 31, 64), (200, 1, 17, 2),
+                          (128, 0, 255, 130), (100, 1, 31, 64)])
+def test_decode_high_snr(scaling, symbols, start_parity, f1, f2):
+    errors = bit_errors(scaling, symbols, 12.0, 8, symbols + start_parity,
+                        start_parity=start_parity, f1=f1, f2=f2)
+    assert errors[-1] == 0
+
+
+def test_iterations_reduce_errors(scaling):
+    totals = np.zeros(8, dtype=int)
+    for seed in range(3):
+        totals += bit_errors(scaling, 512, 8.0, 8, 50 + seed)
+    print(f"bit errors at 8 dB over 3 x 512 bits, iterations 1 to 8: {totals.tolist()}")
+    assert totals[-1] < totals[0] / 4
+
+
+def test_output_words_zero_beyond_n():
+    config = Config(taps0=(64,) * 8, taps1=(0,) * 8, shift=0, iterations=1)
+    rng = np.random.default_rng(9)
+    for count in (1, 31, 33, 63, 64):
+        result = rx.decode(rng.integers(-512, 512, (count, 2)), config)
+        assert len(result.words) == (result.n + 31) // 32
+        assert result.words[-1] >> (result.n - 32 * (len(result.words) - 1)) == 0
+
+
+def test_changed_flag(scaling):
+    rng = np.random.default_rng(21)
+    config = scaling.config(iterations=4)
+    bits, channel, preamble, start_phase = modulator.random_burst(256, 31, 64, 0, rng)
+    samples = modulator.quantize(modulator.waveform(channel, preamble, start_phase),
+                                 scaling.amplitude, 6.0, rng)
+    result = rx.decode(samples, config, changed_flag=True)
+    assert result.changed == int(np.any(result.history[-1] != result.history[-2]))
+    assert rx.decode(samples, config).changed == 0
+    single = Config(**{**config.__dict__, "iterations": 1})
+    assert rx.decode(samples, single, changed_flag=True).changed == 0
+
+
+def test_start_offset_reaches_outputs(scaling):
+    rng = np.random.default_rng(22)
+    config = scaling.config(iterations=1)
+    samples = rng.integers(-200, 200, (40, 2))
+    observations = rx.filter(samples, config)
+    plain = rx.inner_forward(observations, np.zeros((20, 2), int), 0)
+    offset = rx.inner_forward(observations, np.zeros((20, 2), int), 0, start_state=5)
+    assert offset.alpha[0].tolist() == [0, 0, 0, 0, 0, 32, 0, 0]
+    assert plain.alpha[0].tolist() == [0] * 8
+
+
+# Framing
+
+def lines_of(count, sob=True, eob=True, value=1):
+    return [(value, -value, int(sob and k == 0), int(eob and k == count - 1)) for k in range(count)]
+
+
+def outcome(lines):
+    framing = frame(lines)
+    return [(b.first_line, b.n, b.error) for b in framing.bursts], framing.dropped, framing.errors
+
+
+def test_framing_good_burst():
+    assert outcome(lines_of(10)) == ([(0, 5, 0)], 0, 0)
+
+
+def test_framing_odd_count():
+    framing = frame(lines_of(9))
+    assert [(b.n, b.error) for b in framing.bursts] == [(5, 1)]
+    assert rx.filter(framing.bursts[0].samples, Config(taps0=(0,) * 7 + (1,), shift=0))[-1, 0] == 0
+
+
+def test_framing_sob_and_eob_on_one_sample():
+    assert outcome(lines_of(1)) == ([(0, 1, 1)], 0, 1)
+
+
+def test_framing_sob_inside_burst():
+    assert outcome(lines_of(6, eob=False) + lines_of(4)) == ([(0, 3, 1), (6, 2, 0)], 0, 1)
+    assert outcome(lines_of(7, eob=False) + lines_of(1)) == ([(0, 4, 1), (7, 1, 1)], 0, 2)
+
+
+def test_framing_too_long():
+    assert outcome(lines_of(1030)) == ([(0, 512, 1)], 6, 1)
+    assert outcome(lines_of(1024)) == ([(0, 512, 0)], 0, 0)
+    assert outcome(lines_of(1025)) == ([(0, 512, 1)], 1, 1)
+    assert outcome(lines_of(1027, eob=False) + lines_of(2)) == ([(0, 512, 1), (1027, 1, 0)], 3, 1)
+
+
+def test_framing_orphans_and_stray_eob():
+    assert outcome(lines_of(3, sob=False, eob=False) + lines_of(2)) == ([(3, 1, 0)], 3, 0)
+    assert outcome(lines_of(1, sob=False) + lines_of(2)) == ([(1, 1, 0)], 1, 0)
+    assert outcome(lines_of(4) + lines_of(2, sob=False)) == ([(0, 2, 0)], 2, 0)
+
+
+def test_framing_open_burst():
+    framing = frame(lines_of(5, eob=False))
+    assert framing.bursts == [] and framing.open_burst.n == 3
+
+
+# Generated cases
+
+@pytest.mark.parametrize("name", list(generate.BUILDERS))
+def test_case_files(name):
+    configs, lines, records = generate.load_case(name)
+    framing = frame(lines)
+    bursts = {burst.first_line: burst for burst in framing.bursts}
+    assert framing.open_burst is None
+    assert sum(record["lines"] for record in records) == len(lines)
+    checked = False
+    for record in records:
+        burst = bursts.get(record["first"])
+        assert record["n"] == (burst.n if burst else 0)
+        assert record["error"] == (burst.error if burst else 0)
+        assert record["words"] == (record["n"] + 31) // 32
+        if burst and not checked and burst.n * configs[record["config"]].iterations <= 1024:
+            words = rx.decode(burst.samples, configs[record["config"]]).words
+            assert record["expect"] == words + [0] * (16 - len(words))
+            checked = True
+    assert checked or name in ("workload", "fullscale")
