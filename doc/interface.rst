@@ -45,7 +45,9 @@ Sample interface
 A sample moves when ``smp_valid`` and ``smp_ready`` are both high at a rising edge of
 ``clk``. ``smp_ready`` is registered and may fall while ``smp_valid`` is high. A sample
 that is not taken must be held, but the block makes no use of that: only transfers count.
-While a lane has a free observation buffer the block takes one sample a cycle. A burst is
+While an observation buffer is free the block takes one sample a cycle. While every buffer
+holds a burst, the burst being loaded is taken at two samples in three or more, and a new
+burst waits. A burst is
 the samples from a transfer with ``smp_sob`` high up to and including the next with
 ``smp_eob`` high. Samples alternate in time, two per symbol, so a burst of ``N`` symbols
 has ``2N`` samples.
@@ -70,7 +72,8 @@ sob inside a burst (eob missing)         the open burst ends with the sample bef
                                          1; the new sob starts the next burst
 more than 1,024 samples                  the burst ends after sample 1,024 (``N = 512``)
                                          with error flag 1; the samples after it up to and
-                                         including the eob are dropped and counted
+                                         including the next eob are dropped and counted,
+                                         and a sob before that eob starts the next burst
 sample outside a burst (sob missing)     dropped and counted, no output
 eob outside a burst                      dropped and counted
 =======================================  ===================================================
@@ -92,7 +95,10 @@ Lane choice
 
 A starting burst goes to a lane with both observation buffers free, the lowest-numbered
 such lane first, else to a lane with one free buffer, again the lowest-numbered first. If
-no buffer is free the burst waits in the two-entry skid buffer and ``smp_ready`` falls.
+no buffer is free the burst waits in the two-entry skid buffer and ``smp_ready`` falls. At
+most eight bursts are in the block between their first sample and their last word. A
+ninth waits like a burst with no free buffer, because a lane can hold one decoded burst
+and two loaded ones.
 
 Output interface
 ----------------
@@ -153,8 +159,9 @@ addr     name          type  contents (reset value)
 0x06     TAPS1_LO      RW    pulse 1 taps 0 to 3 (0); staging
 0x07     TAPS1_HI      RW    pulse 1 taps 4 to 7 (0); staging
 0x08     COMMIT        WO    writing 1 to bit 0 copies every staging register to its
-                             active copy in one cycle; reads as 0
-0x09     STATUS        RO    LANES-1:0 lane busy, 16 a burst is open at the input
+                             active copy in the cycle after the access; reads as 0
+0x09     STATUS        RO    LANES-1:0 lane busy (until its last word has left the
+                             port), 16 a burst is open at the input
 0x0A     BURSTS_IN     RO    bursts started, modulo 2^32 (0)
 0x0B     BURSTS_OUT    RO    bursts whose last word has left (0)
 0x0C     ERRORS        RO    bursts with the error flag (0)
@@ -173,7 +180,10 @@ Meeting requests
 ~~~~~~~~~~~~~~~~
 
 - A commit and a first-sample transfer in the same cycle: the burst takes the old active
-  set.
+  set. The commit has taken effect when ``reg_ack`` rises, and every burst whose first
+  sample moves after that takes the new set.
+- Two bursts that end with the error flag in one cycle: ERRORS counts both, the second a
+  cycle later.
 - A counter read and its increment in the same cycle: the read returns the value before
   the increment.
 - A burst's error flag, the ERRORS count and BURSTS_IN are updated when the burst ends or
@@ -193,10 +203,11 @@ which covers the synchronizers, the handshake's return to idle on the other side
 ``clk`` cycles) and every pipeline stage.
 
 While the core is in reset, ``smp_ready`` and ``dec_valid`` are low. While either domain is
-in reset, ``reg_ack`` is low. A port accepts its first transfer in the first cycle after
-the reset's release has passed the synchronizer: ``smp_ready`` rises in the second ``clk``
-cycle after ``rst_n`` rises, and a register request is served from the second ``reg_clk``
-cycle.
+in reset, ``reg_ack`` is low. A port accepts its first transfer once the reset's release has passed its
+synchronizer: ``smp_ready`` is high from the third ``clk`` edge after ``rst_n`` rises, and
+a request held on ``reg_req`` is taken at the third ``reg_clk`` edge after the later of
+the two resets rises. A host may drive either port in the first cycle after a reset
+ends; the block then takes the transfer when it is ready.
 
 ========================  ==================================================================
 event                     outcome

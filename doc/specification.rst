@@ -71,13 +71,17 @@ here as the pseudo-symbols
 
     ``B0[n] = exp(j*pi/4 * K0[n])`` with ``K0[n] = PHI[n]``
 
-    ``B1[n] = exp(j*pi/4 * K1[n])`` with ``K1[n] = mod8(PHI[n] - 2*s[n-1])``
+    ``B1[n] = exp(j*pi/4 * K1[n])`` with ``K1[n] = mod8(PHI[n] - 2*s[n])``
 
-where ``s[n-1]`` is +1 if ``a[n-1]`` was positive and -1 otherwise (``s[-1]`` is taken
-from the state, see below). The received baseband signal is close to
-``sum_n B0[n] h0(t - nT) + B1[n] h1(t - nT)``. The two real pulses span four symbols
-(eight samples). The test inputs fit ``h0`` and ``h1`` to the modulator's true signal by
-least squares, and load their quantized samples as the taps.
+where ``s[n]`` is +1 if ``a[n]`` is positive and -1 otherwise. The quaternary signal is
+the product of a binary CPM of index 1/4 carrying the low digit of each symbol and one of
+index 1/2 carrying its sign, and ``B1`` is the cross term of the first one's principal
+component with the second one's, one symbol late. The received baseband signal is close
+to ``sum_n B0[n] h0(t - nT) + B1[n] h1(t - nT)``. The two real pulses span four symbols
+(eight samples). Sample ``m`` of a burst lies ``(m/2 + 1) T`` after the start of symbol
+0's frequency pulse, so that a symbol's two samples sit at the centre of its pulse. The
+test inputs fit ``h0`` and ``h1`` to the modulator's true signal by least squares, and
+load their quantized samples as the taps (see "Test inputs").
 
 Laurent filter
 --------------
@@ -118,15 +122,14 @@ The correlation of an observation ``x = (xi, xq)`` with ``exp(j*pi/4*k)`` is
  7      ((xi - xq) * 181) >>> 8
 =====  =============================
 
-181/256 stands for 1/sqrt(2). ``|P| <= 179``.
+181/256 stands for 1/sqrt(2). ``P`` lies in -180 to 179.
 
 Inner trellis
 -------------
 
 A trellis of the eight phase values would split into two classes that swap every step
 and never meet. The inner trellis therefore uses only the four phases of the right parity
-at each step, and one bit of the previous symbol, which is the part of the
-partial-response memory that the second pseudo-symbol needs.
+at each step, and the sign of the previous symbol.
 
 The state entering step ``n`` is ``S = 2*p + v`` (``p`` in 0..3, ``v`` in 0..1), with
 
@@ -139,7 +142,13 @@ A branch is a state and a symbol ``a`` (bits ``b1``, ``b0``). It leads to
 
 with pseudo-symbol phases
 
-    ``K0 = mod8(2*p + q[n] + a)``, ``K1 = mod8(K0 - 4*v + 2)``.
+    ``K0 = mod8(2*p + q[n] + a)``, ``K1 = mod8(K0 - 4*b1 + 2)``.
+
+With the two principal pulses alone, ``v`` enters no branch metric: each pair of states
+that differ only in ``v`` holds the best paths into one phase that end in a negative and
+in a positive symbol. The eight-state trellis therefore gives exactly the outputs of the
+four-phase trellis. It is kept at eight states because the plan fixes the state count
+and the start offset of A1 names one of the eight.
 
 The trellis is connected. With ``q = 0`` the four symbols move ``p`` by -2, -1, 0, +1, and
 with ``q = 1`` by -1, 0, +1, +2, so each step reaches every ``p'``. ``v'`` is the sign of
@@ -386,6 +395,32 @@ buffer while the other is decoded.
 For short bursts the outer passes still take 512 raw steps each, so a burst of ``N``
 symbols costs about ``I * (2N + 1024 + 4P)`` cycles, plus ``512-N`` alignment cycles where
 they do not hide under the inner passes (``N`` below 171).
+
+Test inputs
+-----------
+
+The test inputs in ``tests/cases`` come from the reference model with fixed seeds. Each
+burst carries random information bits through the outer encoder, started in state zero,
+and through the burst's pruned permutation. The code pair of step ``k`` becomes the
+Gray-mapped symbol at channel position ``pi(k)``. We modulate quaternary CPM with h = 1/4
+and a 2RC frequency pulse at two samples a symbol. Four random preamble symbols come
+before the burst, and ``PHI[-1]`` is random with the burst's start parity. The channel
+adds white Gaussian noise at the given Es/N0, where Es is the energy of a symbol's two
+samples. The samples have an amplitude of 128 and are rounded and saturated to 10 bits.
+
+The pulses are fitted by least squares to ``B0`` and ``B1`` over 20,000 random symbols,
+scaled by one factor and rounded to 8-bit taps. The observation shift is the largest for
+which the taps still fit in 8 bits when 99% of the noiseless observations are at most 12
+in magnitude, just under the observation clip of 14. This gives ``SH`` = 11. The
+full-scale case uses samples at amplitude 511 with ``SH`` = 4, and one burst of extreme
+samples (-512 and 511) with taps of -128 and 127 and ``SH`` = 0, so that almost every
+observation saturates.
+
+With these taps the model decodes 512-symbol bursts without error from about 5 dB Es/N0
+after eight iterations. Short bursts keep residual errors even at 12 dB, because both
+SISOs start from equal metrics, so the first symbols' phase and the encoder's start state
+are unknown to the decoder. A1's start offset addresses the inner side. The outer SISO's
+equal start is a known weakness of A0.
 
 Clocks, resets and modes
 ------------------------
