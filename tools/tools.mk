@@ -1,0 +1,35 @@
+# Tool commands of the flow steps, included by the Makefile
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+
+# Versions go into each stage's input hash, so a new tool release redoes the stage.
+SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>&1 | head -n 1)
+PNR_VERSION := $(shell $(PNR_TOOL) -version 2>&1 | tail -n 1)
+
+# Synthesis: tools/synth.tcl OUT_DIR, settings from the exported variables
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Layout: OpenROAD scripts of flow/
+PNR_RUN = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+
+# Equivalence of the synthesized netlist with the RTL
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs one level down.
+EQUIVALENCE_DIR = $(BUILD)/equivalence
+EQUIVALENCE_LIBS = $(abspath $(SLOW_LIB) $(MACRO_SLOW_LIBS))
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIVALENCE_LIB_LIST = $(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)'))
+
+equivalence: $(SYNTH_DIR)/$(DESIGN).v
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/inputs
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --threads $(THREADS) \
+	  -o $(EQUIVALENCE_DIR)/inputs/ref.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/ref.log 2>&1
+	cp $(SYNTH_DIR)/$(DESIGN).v $(EQUIVALENCE_DIR)/inputs/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/inputs/stages
+	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e 's|@THREADS@|$(THREADS)|' \
+	  tools/eqcheck.yaml.in > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml
