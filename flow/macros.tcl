@@ -1,0 +1,94 @@
+# SRAM rows, three lane bands with lane 0 north
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_site [[lindex [$block getRows] 0] getSite]
+set row_height [expr {[$core_site getHeight] / double($dbu)}]
+set site_width [expr {[$core_site getWidth] / double($dbu)}]
+
+# Rows of each lane, from the instance paths: observation buffers in name order, the LLR row by pattern
+set observation_rows {}
+set llr_rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {![regexp {lane\D*(\d+)} $name -> lane]} {
+    error "macro $name is in no lane"
+  }
+  if {[[$inst getMaster] getName] in $observation_masters} {
+    dict lappend observation_rows $lane $inst
+  } else {
+    dict lappend llr_rows $lane $inst
+  }
+}
+if {[dict size $observation_rows] != $lane_count || [dict size $llr_rows] != $lane_count} {
+  error "found macros of [dict size $observation_rows] lanes, expected $lane_count"
+}
+dict for {lane insts} $observation_rows {
+  dict set observation_rows $lane [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
+}
+dict for {lane insts} $llr_rows {
+  set ordered {}
+  foreach pattern $llr_row_order {
+    foreach inst $insts {
+      if {[string match $pattern [$inst getName]]} {
+        lappend ordered $inst
+      }
+    }
+  }
+  if {[llength $ordered] != [llength $insts]} {
+    error "the LLR row of lane $lane does not match $llr_row_order"
+  }
+  dict set llr_rows $lane $ordered
+}
+
+proc snap {value grid direction} {
+  set steps [expr {$value / $grid}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {$steps * $grid}]
+}
+
+# Rows stand back to back at band edges, one halo each side of the boundary.
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set band_top [expr {$core_height - $lane * $band_height}]
+  set band_bottom [expr {$band_top - $band_height}]
+
+  set x $observation_row_x
+  foreach inst [dict get $observation_rows $lane] {
+    set master [$inst getMaster]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set y [expr {$band_top - $height - ($lane > 0 ? $macro_halo : 0)}]
+    set y [snap $y $row_height down]
+    set x [snap $x $site_width up]
+    place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
+      -orientation $observation_orientation -exact
+    set x [expr {$x + [$master getWidth] / double($dbu) + $macro_gap}]
+  }
+
+  set x $llr_row_x
+  foreach inst [dict get $llr_rows $lane] {
+    set master [$inst getMaster]
+    set y [expr {$band_bottom + ($lane < $lane_count - 1 ? $macro_halo : 0)}]
+    set y [snap $y $row_height up]
+    set x [snap $x $site_width up]
+    place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
+      -orientation $llr_orientation -exact
+    set x [expr {$x + [$master getWidth] / double($dbu) + $macro_gap}]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "macro %-45s %-4s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+
+# Keep-outs
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -1,0 +1,55 @@
+# Placement stage
+
+source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
+source flow/libraries.tcl
+read_db $::env(FLOW_DIR)/2_floorplan.odb
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+set_dont_use $layout_dont_use
+
+# Global placement
+# The scan enable is held from timing repair here, so that its tree is built by location below.
+set_dont_touch [get_nets scan_en]
+global_placement -density $place_density -timing_driven
+unset_dont_touch [get_nets scan_en]
+
+# Scan chains by location
+source flow/scan.tcl
+set scan_masters [dict values [dict create {*}$scan_flops]]
+stitch_scan_chains $scan_masters $scan_core_clock $scan_shell_clock [expr {$scan_chain_count - 1}] $shell_scan_chain $sync_patterns
+build_scan_enable_tree scan_en $scan_enable_buffer $scan_enable_fanout $scan_enable_prefix
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Placed timing
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 40 -format end > $::env(FLOW_DIR)/3_place_endpoints.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> $::env(FLOW_DIR)/3_place_endpoints.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $::env(FLOW_DIR)/3_place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_DIR)/3_place_electrical.rpt
+
+# Budgets of the plan: SRAM reads, the add-compare-select loops and the ports
+set macro_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
+report_checks -path_delay max -from $macro_outputs -fields {cap fanout} > $::env(FLOW_DIR)/3_place_sram_reads.rpt
+foreach unit {u_inner u_outer} {
+  set metrics [get_cells -filter "is_sequential == 1" *.$unit.state_metric*]
+  report_checks -path_delay max -from $metrics -to $metrics > $::env(FLOW_DIR)/3_place_loops_$unit.rpt
+}
+report_checks -path_delay max -to [get_ports smp_ready] > $::env(FLOW_DIR)/3_place_ports.rpt
+report_checks -path_delay max -from [get_ports {smp_valid smp_i[*] smp_q[*] smp_sob smp_eob}] >> $::env(FLOW_DIR)/3_place_ports.rpt
+report_checks -path_delay max -to [get_ports {dec_*}] >> $::env(FLOW_DIR)/3_place_ports.rpt
+report_checks -path_delay max -from [get_ports {dec_ready}] >> $::env(FLOW_DIR)/3_place_ports.rpt
+
+write_db $::env(FLOW_DIR)/3_place.odb
+write_def $::env(FLOW_DIR)/3_place.def
