@@ -1,0 +1,38 @@
+Runs
+====
+
+One row a run that decided something. Figures are at the slow corner (1.08 V, 125 C) in
+mode ``func`` with 5% OCV and the specified uncertainties unless the row says otherwise.
+Placed timing uses ideal clocks. The records beside this file give the paths, the
+diagnosis and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area
+   * - :doc:`r01_first_synthesis`
+     - 7164252 and dbfbe74 (RTL)
+     - synthesis
+     - +0.05 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 114,407 cells, 3.288 mm2 with macros
+   * - :doc:`r02_first_placement`
+     - af7d6e2
+     - detailed placement
+     - +0.55
+     - 0
+     - -0.59 (before the clock tree)
+     - not routed
+     - not routed
+     - 3.631 mm2 placed, 63% of the core
