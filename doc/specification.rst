@@ -33,6 +33,8 @@ extrinsic LLRs                8 bits signed, one pair a symbol (16 bits)
 iterations (I)                1 to 15, rated at 8
 permutation                   f1*i + f2*i*i mod 512, pruned to N
 macros per lane               one 512x64, two 256x64, two 512x16 two-port
+cells                         about 115,000 synthesized (114,407, of which 17,085 flops),
+                              about 37,000 a lane
 ============================  ===========================================================
 
 Notation
@@ -476,8 +478,10 @@ Floorplan
 The macros' LEF areas are 0.150 mm2 (512x64), 0.093 mm2 (256x64) and 0.0885 mm2
 (512x16), 0.513 mm2 a lane and 1.54 mm2 in all. With the cell area of about 1.79 mm2, cells
 and macros come to about 3.33 mm2. At 62% starting utilization, spare cells included, the
-core is about 5.37 mm2, about 2,840 by 1,890 um. The outline is fixed at RTL freeze from
-the measured cell area.
+core is about 5.37 mm2, about 2,840 by 1,890 um. The measured netlist is larger than
+planned (114,407 cells), so the floorplan script sizes the core from it, counting every
+flop at its scan size and adding 2% for spare cells: 2,941.92 by 1,961.82 um today. The
+outline is fixed at RTL freeze from the measured cell area.
 
 The lanes are horizontal bands about 630 um high across the full width, lane 0 north,
 because each lane's data flows west to east. Each band has its two observation buffers in a
