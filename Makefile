@@ -21,6 +21,8 @@ MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHP
 kit_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)) $(KIT)/sg13g2_sram/$(1))
 MACRO_LEFS := $(foreach macro,$(MACROS),$(call kit_view,lef/$(macro).lef))
 MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(BUILD)/kit/$(macro)_slow_1p08V_125C.lib)
+FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_FAST_LIBS := $(foreach macro,$(MACROS),$(BUILD)/kit/$(macro)_fast_1p32V_m55C.lib)
 
 # Run-time copies of the SRAM views
 # Some of the platform's SRAM views state the output limit in farads (max_capacitance "6.4e-14") where the library's
@@ -39,10 +41,12 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg1
 # Sources
 RTL_FILES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv 2>/dev/null; fi)
 FUNC_SDC := constraints/func.sdc
+LAYOUT_SDC := constraints/layout.sdc
 
 export SYNTH_DIR FLOW_DIR DESIGN THREADS PDK_ROOT PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB MACRO_LEFS MACRO_SLOW_LIBS SYNTH_DONT_USE RTL_FILES FUNC_SDC
+export FAST_LIB MACRO_FAST_LIBS LAYOUT_SDC PNR_CTS_ARGS
 
-.PHONY: all synth floorplan place cts route check_floorplan test_check_floorplan early equivalence clean FORCE
+.PHONY: all synth floorplan place cts route eco gds views check_spares check_clocks signoff_timing signoff check_floorplan test_check_floorplan early equivalence clean FORCE
 all: place
 
 # Content hashes
@@ -89,8 +93,104 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sha256
 
 place: $(FLOW_DIR)/3_place.odb
 
-cts route:
-	@echo "$@: this stage is not written yet"; exit 1
+# Clock tree: spare cells, tree, setup and hold repair at both corners
+CORNER_VIEWS := $(KIT_VIEWS) $(FAST_LIB) $(MACRO_FAST_LIBS)
+LAYOUT_CONSTRAINTS := $(LAYOUT_SDC) $(FUNC_SDC)
+CTS_INPUTS := flow/cts.tcl flow/spares.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+              flow/settings/cts.tcl tools/tools.mk $(LAYOUT_CONSTRAINTS) $(CORNER_VIEWS) $(PLATFORM_DIR)/setRC.tcl $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/cts.sha256: $(CTS_INPUTS) FORCE
+	$(call input_hash,$(PNR_VERSION) $(PNR_CTS_ARGS))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha256
+	$(PNR_RUN) -log $(FLOW_DIR)/4_cts.log flow/cts.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/4_cts.log; exit 1; }
+	@grep -A1 -E "^4_cts (setup|hold)" $(FLOW_DIR)/4_cts.log
+
+cts: $(FLOW_DIR)/4_cts.odb
+
+# Routing: global route, repair, antennas, detailed route
+ROUTE_INPUTS := flow/route.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl \
+                flow/settings/route.tcl $(LAYOUT_CONSTRAINTS) $(CORNER_VIEWS) $(PLATFORM_DIR)/setRC.tcl $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/route.sha256: $(ROUTE_INPUTS) FORCE
+	$(call input_hash,$(PNR_VERSION))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha256
+	$(PNR_RUN) -log $(FLOW_DIR)/5_route.log flow/route.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/5_route.log; exit 1; }
+	@grep -A1 -E "^5_global_(route|repaired) (setup|hold)" $(FLOW_DIR)/5_route.log
+
+route: $(FLOW_DIR)/5_route.odb
+
+# ECO on the routed database: last setup, hold and router repairs, or none
+ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+              flow/settings/cts.tcl flow/settings/route.tcl $(LAYOUT_CONSTRAINTS) $(CORNER_VIEWS) $(PLATFORM_DIR)/setRC.tcl \
+              $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_DIR)/5_route.odb
+$(FLOW_DIR)/eco.sha256: $(ECO_INPUTS) FORCE
+	$(call input_hash,$(PNR_VERSION))
+
+$(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.sha256
+	$(PNR_RUN) -log $(FLOW_DIR)/6_eco.log flow/eco.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/6_eco.log; exit 1; }
+	@grep "^eco:" $(FLOW_DIR)/6_eco.log
+
+eco: $(FLOW_DIR)/6_eco.odb
+
+# Fill, final database and DEF, netlists, parasitics
+FINISH_INPUTS := flow/finish.tcl flow/extract.tcl flow/corners.tcl flow/settings/floorplan.tcl flow/settings/route.tcl \
+                 $(LAYOUT_CONSTRAINTS) $(CORNER_VIEWS) $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_DIR)/6_eco.odb
+$(FLOW_DIR)/finish.sha256: $(FINISH_INPUTS) FORCE
+	$(call input_hash,$(PNR_VERSION))
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/finish.sha256
+	$(PNR_RUN) -log $(FLOW_DIR)/final.log flow/finish.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/final.log; exit 1; }
+
+# GDS: the final DEF streamed by the kit's layer map, with the layouts of the cells and SRAMs
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(call kit_view,gds/$(macro).gds))
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(CELL_GDS)
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" -rd out=$@ > $(FLOW_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@grep "^gds:" $(FLOW_DIR)/gds.log
+
+gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
+
+# Picture of the routed design
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/route_pictures.tcl
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) openroad -exit -no_init -no_splash -threads $(THREADS) \
+	  -log $(FLOW_DIR)/route_pictures.log flow/route_pictures.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/route_pictures.log; exit 1; }
+
+# Project checks that sign-off does not make
+FLOW_LEFS := $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
+check_spares: $(FLOW_DIR)/final.def
+	python3 scripts/check_spares.py --def $(FLOW_DIR)/final.def $(FLOW_LEFS)
+
+check_clocks: $(FLOW_DIR)/final.def
+	CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_ROUTED=1 $(PNR_RUN) -log $(FLOW_DIR)/check_clocks.log scripts/check_clocks.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E "^(clk|reg_clk|FAIL|clocks:)" $(FLOW_DIR)/check_clocks.log; exit $$status
+
+# Hand-off views, each timing corner written in a session of its own
+VIEWS_DIR := $(BUILD)/views
+VIEW_INPUTS := flow/views.tcl $(FUNC_SDC) $(KIT_VIEWS) $(FAST_LIB) $(MACRO_FAST_LIBS) $(FLOW_DIR)/final.def
+$(VIEWS_DIR)/$(DESIGN)_fast.lib: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIB) $(MACRO_FAST_LIBS)" VIEWS_DIR=$(VIEWS_DIR) \
+	  $(PNR_RUN) -log $(VIEWS_DIR)/fast.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/fast.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN)_slow.lib: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIB) $(MACRO_SLOW_LIBS)" VIEWS_DIR=$(VIEWS_DIR) \
+	  $(PNR_RUN) -log $(VIEWS_DIR)/slow.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/slow.log; exit 1; }
+
+views: $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib $(FLOW_DIR)/final.gds
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp constraints/func.sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc
+	cp constraints/shift.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+	@ls $(VIEWS_DIR)
+
+# Sign-off: timing between layouts, the whole run, and the project's own checks
+signoff_timing: $(FLOW_DIR)/final.gds
+	signoff run signoff/$(DESIGN).toml --only slack,electrical --out $(BUILD)/signoff/timing
+
+signoff: $(FLOW_DIR)/final.gds check_spares check_clocks
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings/floorplan.tcl \
@@ -107,7 +207,22 @@ test_check_floorplan: $(FLOW_DIR)/3_place.odb
 
 # Constraints and placement before routing
 early: $(FLOW_DIR)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
+
+# Model, testbench and the sign-off checks of function
+.PHONY: model_test bench function check
+model_test:
+	python3 -m pytest -q tests
+
+bench:
+	python3 scripts/run_bench.py
+
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/function
+
+# Continuous integration: function, the flow as far as it goes, constraints, floorplan and equivalence
+check: model_test function place check_floorplan test_check_floorplan early equivalence
+	@echo "check: all steps passed"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
