@@ -14,6 +14,10 @@ SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # Layout: OpenROAD scripts of flow/
 PNR_RUN = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 
+# Clock tree options beyond OpenROAD's: the tree spends skew on timing unless -max_skew bounds it, and the lane clock
+# gates must stay single for the respin and the equivalence check.
+PNR_CTS_ARGS := -max_skew 0.20 -no_gate_clones
+
 # Equivalence of the synthesized netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs one level down.
 EQUIVALENCE_DIR = $(BUILD)/equivalence
