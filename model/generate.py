@@ -86,7 +86,8 @@ class Case:
         if random_taps:
             taps0 = self.rng.integers(-128, 128, 8)
             taps1 = self.rng.integers(-128, 128, 8)
-            shift = int(self.rng.integers(4, 14))
+            # Even shifts here, since the fitted taps all use an odd one
+            shift = 2 * int(self.rng.integers(2, 7))
             return self.add_config(taps0, taps1, iterations, start_parity, shift, f1, f2)
         return self.add_config(iterations=iterations, start_parity=start_parity, f1=f1, f2=f2)
 
