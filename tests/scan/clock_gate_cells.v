@@ -1,0 +1,28 @@
+// Clock gate models for gate-level simulation, written by hand because the cell library gives no function for them
+
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE;
+  input CLK;
+  input SCE;
+
+  reg enable;
+
+  always @(*)
+    if (!CLK) enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+module sg13g2_lgcp_1 (GCLK, GATE, CLK);
+  output GCLK;
+  input GATE;
+  input CLK;
+
+  reg enable;
+
+  always @(*)
+    if (!CLK) enable = GATE;
+
+  assign GCLK = CLK & enable;
+endmodule
