@@ -218,11 +218,15 @@ bench:
 	python3 scripts/run_bench.py
 
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# Continuous integration: function, the flow as far as it goes, constraints, floorplan and equivalence
-check: model_test function place check_floorplan test_check_floorplan early equivalence
+# Continuous integration: function, the flow through routing, the project's own checks, constraints and equivalence
+check: model_test reset_xcheck test_reset_xcheck function gds check_floorplan test_check_floorplan check_spares \
+       scan_shift test_scan_shift early signoff_timing equivalence
 	@echo "check: all steps passed"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+include verify.mk
+include tools/reset_xcheck.mk

@@ -30,3 +30,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout flow; the RTL ties scan_out low"
+
+# The kit's extra DRC rules run on one core for over an hour at this size; a release run includes them.
+[decks]
+extra_rules = false

@@ -1,0 +1,52 @@
+# ECO stage: last timing and routing repairs on the routed database
+
+source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+source flow/corners.tcl
+source flow/reports.tcl
+source flow/extract.tcl
+read_db $::env(FLOW_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+set_dont_use $layout_dont_use
+
+# Routed timing
+extract_routed $::env(FLOW_DIR)/6_eco_before.spef
+report_stage 6_eco_before
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+set markers 0
+if {[file exists $::env(FLOW_DIR)/5_route_drc.rpt]} {
+  set report [open $::env(FLOW_DIR)/5_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts [format "eco: setup %.3f ns, hold %.3f ns, %d router markers" $setup_slack $hold_slack $markers]
+
+# Repair
+# Cells move and wires change only where setup or hold fails or the router left markers.
+if {$setup_slack < 0 || $hold_slack < 0 || $markers > 0} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+  if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(FLOW_DIR)/6_eco_drc.rpt -verbose 1
+  extract_routed $::env(FLOW_DIR)/6_eco.spef
+  report_stage 6_eco
+} else {
+  puts "eco: timing is met and the route is clean, so nothing is changed"
+}
+write_db $::env(FLOW_DIR)/6_eco.odb

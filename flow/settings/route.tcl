@@ -1,0 +1,16 @@
+# Routing settings
+
+# Global routing capacity held back per layer
+# With 0.65 on Metal2 and 0.5 on Metal3, some 45 gcell edges at the mouths of lane 2's observation buffers and
+# lane 1's metric store stayed over capacity, though every one had free tracks.
+set layer_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+set route_setup_margin 0.02
+set route_hold_margin 0.10
+set eco_hold_margin 0.05
+
+# Fill cells only: the decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
