@@ -135,8 +135,9 @@ proc nearest_chain_flop {flops x y} {
   error "spares: no scan flop of the lane leads on to the chain"
 }
 
+# A tie cell and its net must not share a name, since netlist readers refuse a cell named as a signal.
 proc tie_net {block db master pin name x y} {
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_tie]
   set net [odb::dbNet_create $block $name]
   [$inst findITerm $pin] connect $net
   place_spare $inst $x $y
