@@ -36,3 +36,12 @@ diagnosis and what followed.
      - not routed
      - not routed
      - 3.631 mm2 placed, 63% of the core
+   * - :doc:`r03_first_route`
+     - d362f96
+     - GDS
+     - +0.585 (extracted)
+     - 0
+     - +0.035 (fast, extracted)
+     - 0
+     - 0
+     - 3.746 mm2, 65% of the core
