@@ -37,3 +37,18 @@ equivalence: $(SYNTH_DIR)/$(DESIGN).v
 	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e 's|@THREADS@|$(THREADS)|' \
 	  tools/eqcheck.yaml.in > $(EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml
+
+# Equivalence of the routed netlist with the RTL
+# Scan is compared in functional mode: scan_out comes off the reference and off a copy of the netlist, and scan_en is
+# held low by the job. The synthesis stages are no hints here, since the layout has resized and buffered the netlist.
+ROUTED_EQUIVALENCE_DIR = $(BUILD)/equivalence_routed
+
+equivalence_routed: $(FLOW_DIR)/final.v
+	rm -rf $(ROUTED_EQUIVALENCE_DIR)
+	mkdir -p $(ROUTED_EQUIVALENCE_DIR)/inputs
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --threads $(THREADS) --remove-port scan_out \
+	  -o $(ROUTED_EQUIVALENCE_DIR)/inputs/ref.v $(RTL_FILES) > $(ROUTED_EQUIVALENCE_DIR)/ref.log 2>&1
+	python3 scripts/strip_ports.py --port scan_out $(FLOW_DIR)/final.v > $(ROUTED_EQUIVALENCE_DIR)/inputs/net.v
+	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e 's|@THREADS@|$(THREADS)|' -e '/^hints:/d' \
+	  tools/eqcheck.yaml.in > $(ROUTED_EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(ROUTED_EQUIVALENCE_DIR)) && eqcheck --config job.yaml
