@@ -210,7 +210,7 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
 
 # Model, testbench and the sign-off checks of function
-.PHONY: model_test bench function check
+.PHONY: model_test bench function check equivalence_routed
 model_test:
 	python3 -m pytest -q tests
 
@@ -222,7 +222,7 @@ function:
 
 # Continuous integration: function, the flow through routing, the project's own checks, constraints and equivalence
 check: model_test reset_xcheck test_reset_xcheck function gds check_floorplan test_check_floorplan check_spares \
-       scan_shift test_scan_shift early signoff_timing equivalence
+       scan_shift test_scan_shift early signoff_timing equivalence equivalence_routed
 	@echo "check: all steps passed"
 
 clean:
