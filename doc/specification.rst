@@ -624,3 +624,26 @@ answers with write requests (enable, address, data) for the metric store (forwar
 and for its LLR store (backward pass, port A), the outer SISO with ``dec_valid`` and
 ``dec_bit`` for ``decision_reg``, and both with ``pass_done``, a pulse in the cycle after
 the last token's last write.
+
+Verification
+------------
+
+The reference model in ``model/`` follows this specification bit for bit, and its tests
+cover the metric-spread bound, the pruned permutation, framing and decoding. The
+self-checking top-level testbench in ``tb/`` checks every word and descriptor against the
+model's expected values in ``tests/cases`` over eleven runs: the sustained workload,
+random settings, output stalls, commits while bursts wait, malformed bursts, iteration
+counts, full-scale inputs, each reset alone and both together, and the register map.
+
+Two short checks cover what sign-off does not measure. The scan shift check traces the 16
+chains of the layout from ``scan_in`` to ``scan_out`` through the scan inputs, buffers and
+inverters, fails on a fork, a loop, a mixed clock or a flop left off a chain, and then
+simulates shift mode (``scan_en`` and ``test_mode`` at 1, both clocks at 40 ns) on the
+scan flops and the logic that drives their clocks, resets and scan enables. Each
+``scan_out`` must repeat its own ``scan_in`` pattern delayed by the chain's length. To
+keep the run short, the flops' functional inputs are tied low in the simulated view. The
+reset check runs the RTL in four states from an unknown start, with both resets held for
+their 80 ns minimum, a few register accesses and one short burst, and fails if
+``smp_ready``, ``dec_valid``, ``dec_last``, ``reg_ack`` or ``scan_out`` is ever unknown
+after the release. Each check has a failing case: a chain with two scan inputs swapped,
+and a reset synchronizer that never asserts.
