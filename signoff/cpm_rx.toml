@@ -34,3 +34,35 @@ reason = "scan flops and chains are added in the layout flow; the RTL ties scan_
 # The kit's extra DRC rules run on one core for over an hour at this size; a release run includes them.
 [decks]
 extra_rules = false
+
+# Clock-domain crossings (specification, "Clocks, resets and modes"; interface description, "Register port")
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_reg_reset.first_stage", "u_reg_reset.second_stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the two-flop reset synchronizers; it also resets the register shell"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.first_stage", "u_reg_reset.second_stage"]
+modes = ["func"]
+reason = "the register port reset is asserted asynchronously and released through the shell's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.acknowledge_level", "u_reg_port.request_level"]
+reason = "the four-phase handshake levels cross through two-flop synchronizers in each direction"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_addr", "u_reg_port.held_wdata", "u_reg_port.held_we"]
+reason = "held address, direction and write data are stable from before the request level rises until the acknowledge has been seen, and the core reads them only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "the core's held read data is loaded at the access, before its acknowledge level rises, and the shell loads reg_rdata only on its synchronized acknowledge"
