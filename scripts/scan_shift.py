@@ -326,6 +326,10 @@ def write_shift_netlist(netlist, liberty, kinds, path, swap=None):
     kept = set()
     pending = [name for name, (master, _) in netlist.instances.items() if kinds.get(master, ("",))[0] == "flop"]
     pending += [drivers[netlist.find(right)] for _, right in netlist.assigns if netlist.find(right) in drivers]
+
+    # Port buffers between the last flop of a chain and its scan_out
+    scan_outputs = [netlist.find(bit) for bit in netlist.port_bits("output") if bit.startswith("scan_out[")]
+    pending += [drivers[net] for net in scan_outputs if net in drivers]
     while pending:
         name = pending.pop()
         if name in kept:
