@@ -21,10 +21,11 @@ set scan_masters [dict values [dict create {*}$scan_flops]]
 stitch_scan_chains $scan_masters $scan_core_clock $scan_shell_clock [expr {$scan_chain_count - 1}] $shell_scan_chain $sync_patterns
 build_scan_enable_tree scan_en $scan_enable_buffer $scan_enable_fanout $scan_enable_prefix
 
-# Output buffers
-# Sign-off wants a buffer between every switching port and the logic, and the output
-# registers otherwise drive their pins directly.
-buffer_ports -outputs
+# Port buffers
+# Sign-off wants a buffer between every switching port and the logic, and the port
+# registers otherwise meet their pins directly. Inputs under case analysis are skipped
+# here: scan_en gets its own tree and test_mode only selects the reset bypass.
+buffer_ports
 
 # Repair and legalize
 estimate_parasitics -placement

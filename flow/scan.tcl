@@ -203,7 +203,15 @@ proc stitch_scan_chains {scan_masters core_clock shell_clock core_chains shell_c
       $output disconnect
       remove_unread_driver $old
     }
-    $output connect $previous
+    # The scan output is gated by the scan enable, so that it stays low in functional mode as the RTL ties it.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set gated [scan_net $block "scan_out_gated_$chain"]
+    [$gate findITerm X] connect $gated
+    $gate setLocation {*}[$inst getLocation]
+    $gate setPlacementStatus PLACED
+    $output connect $gated
     puts "scan: chain $chain on [dict get $domains [$inst getName]], [llength $insts] flops, ends on [$inst getName]"
   }
 }
