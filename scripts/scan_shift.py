@@ -87,6 +87,10 @@ def cell_kinds(liberty):
                 kinds[name] = ("buffer", inputs[0], outputs[0])
             elif function == f"!{inputs[0]}":
                 kinds[name] = ("inverter", inputs[0], outputs[0])
+        elif len(inputs) == 2 and len(outputs) == 1:
+            function = (pins[outputs[0]]["function"] or "").replace(" ", "").replace("(", "").replace(")", "")
+            if function in (f"{inputs[0]}*{inputs[1]}", f"{inputs[1]}*{inputs[0]}", f"{inputs[0]}&{inputs[1]}", f"{inputs[1]}&{inputs[0]}"):
+                kinds[name] = ("and", tuple(inputs), outputs[0])
     return kinds
 
 
@@ -216,6 +220,7 @@ def trace_chains(netlist, kinds, chain_count):
         if bit.startswith("scan_out["):
             outputs.setdefault(netlist.find(bit), []).append(bit)
     inputs = {netlist.find(bit): bit for bit in netlist.port_bits("input")}
+    scan_enable = netlist.find("scan_en")
 
     def links(net):
         # Scan inputs and scan outputs fed by a net, through buffers and inverters, each with its polarity
@@ -235,7 +240,33 @@ def trace_chains(netlist, kinds, chain_count):
                 elif kind and kind[0] in ("buffer", "inverter") and netlist.instances[name][1].get(kind[2]):
                     output = netlist.find(netlist.instances[name][1][kind[2]][0])
                     pending.append((output, inverted ^ (kind[0] == "inverter")))
+                elif kind and kind[0] == "and" and netlist.instances[name][1].get(kind[2]):
+                    # An AND with the scan enable passes the chain in shift mode, as at each scan output.
+                    other = [pin for pin in kind[1] if pin != pin_of(name, net)]
+                    connections = netlist.instances[name][1]
+                    if other and connections.get(other[0]) and from_scan_enable(netlist.find(connections[other[0]][0])):
+                        pending.append((netlist.find(connections[kind[2]][0]), inverted))
         return found
+
+    def pin_of(name, net):
+        for pin, nets in netlist.instances[name][1].items():
+            if any(netlist.find(each) == net for each in nets):
+                return pin
+        return None
+
+    def from_scan_enable(net):
+        # Back through buffers and inverter pairs to the scan_en port
+        inverted = False
+        for _ in range(256):
+            if net == scan_enable:
+                return not inverted
+            driver = drivers.get(net)
+            kind = kinds.get(driver[1], ("",))[0] if driver else ""
+            if kind not in ("buffer", "inverter"):
+                return False
+            inverted ^= kind == "inverter"
+            net = netlist.find(netlist.instances[driver[0]][1][kinds[driver[1]][1]][0])
+        return False
 
     domains = {}
 
