@@ -337,6 +337,9 @@ def check_scan(check, design, cells, settings):
                 master = components[owner]["master"] if owner in components else ""
                 if pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", master):
                     pending.extend(pin_net.get((owner, output)) for output in ("X", "Y"))
+                elif pin == "A" and master.startswith("sg13g2_and2") and unescape(owner).startswith("scan_out_gate_"):
+                    # The scan-enable AND in front of each scan output
+                    pending.append(pin_net.get((owner, "X")))
                 else:
                     found.append((owner, pin))
         return found
