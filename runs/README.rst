@@ -45,3 +45,12 @@ diagnosis and what followed.
      - 0
      - 0
      - 3.746 mm2, 65% of the core
+   * - :doc:`r04_first_signoff`
+     - 99cecf3
+     - whole sign-off run
+     - +0.579
+     - 0
+     - +0.004 (shift, fast)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 2.206 mm2 of cells, 64.9%
