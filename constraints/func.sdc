@@ -56,8 +56,7 @@ set_output_delay {*}$shell_clock -min 0.0 $register_outputs
 # Scan ports
 # Functional mode neither loads nor observes the chains, so the scan inputs are only bounded, to one clk period.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-# The scan outputs get the same bound from their last flops.
-set_max_delay 8.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# The scan outputs need no bound here: each is its chain's last flop ANDed with scan_en, which this mode holds low.
 
 # Asynchronous resets
 # rst_n is asserted asynchronously and released through its reset synchronizer. Only the wire to the synchronizer is bounded, to one clk period.
