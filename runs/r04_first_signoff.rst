@@ -39,6 +39,7 @@ input ports as well as the outputs. On that layout a run of ``gatesim`` and
     PASS  gatesim      22 of 22 items passed, 937 s
 
 Nine scan outputs are still driven straight from their AND gate, which the port buffering
-did not reach. That row stands in signoff/pending. Power and IR drop have not been
+did not reach, and twelve on the layout of commit 4dd795b (sign-off timing in CI, where
+all 39 slack items pass). That row stands in signoff/pending. Power and IR drop have not been
 measured, because the only whole run could not simulate the workload on its netlist;
 they are the next run's first result, together with ``--record``.
