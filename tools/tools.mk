@@ -14,6 +14,9 @@ SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # Layout: OpenROAD scripts of flow/
 PNR_RUN = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 
+# Names of OpenSTA commands that the layout tool renames, sourced by the project's check scripts
+export PNR_NAMES := tools/pnr_names.tcl
+
 # Clock tree options beyond OpenROAD's: the tree spends skew on timing unless -max_skew bounds it, and the lane clock
 # gates must stay single for the respin and the equivalence check.
 PNR_CTS_ARGS := -max_skew 0.20 -no_gate_clones
