@@ -92,3 +92,16 @@ foreach inst [$block getInsts] {
 
 # Keep-outs
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Gaps within a row
+# The gaps carry the wires that cross from band to band, and cells placed in them crowd the
+# routing at their mouths, so each gap is a placement blockage.
+foreach row [concat [dict values $observation_rows] [dict values $llr_rows]] {
+  set boxes [lsort -integer -index 0 [lmap inst $row {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]]
+  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    odb::dbBlockage_create $block [lindex $left 2] [lindex $left 1] [lindex $right 0] [lindex $left 3]
+  }
+}

@@ -27,6 +27,15 @@ build_scan_enable_tree scan_en $scan_enable_buffer $scan_enable_fanout $scan_ena
 # here: scan_en gets its own tree and test_mode only selects the reset bypass.
 buffer_ports
 
+# buffer_ports leaves out the scan outputs, which have no functional constraint, so each
+# gets its buffer here, after the scan-enable AND gate.
+set port_buffer sg13g2_buf_1
+set scan_output_count [llength [get_ports scan_out*]]
+for {set index 0} {$index < $scan_output_count} {incr index} {
+  set net [get_nets -of_objects [get_ports "scan_out\[$index\]"]]
+  insert_buffer -net $net -buffer_cell $port_buffer -buffer_name scan_out_buffer_$index -net_name scan_out_port_$index
+}
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
