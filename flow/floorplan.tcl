@@ -25,19 +25,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-foreach lib [$db getLibs] {
-  if {[$lib findSite $site] ne "NULL"} {
-    set site_master [$lib findSite $site]
-  }
-}
-set site_width [expr {[$site_master getWidth] / double($dbu)}]
-set row_height [expr {[$site_master getHeight] / double($dbu)}]
-set core_area [expr {($cell_area * (1 + $spare_share) + $macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height / $lane_count) * $row_height * $lane_count}]
 set band_height [expr {$core_height / $lane_count}]
-puts [format "outline: %.0f um2 of cells and %.0f um2 of macros give a %.2f x %.2f um core" \
-  $cell_area $macro_area $core_width $core_height]
+set start_utilization [expr {($cell_area * (1 + $spare_share) + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: %.0f um2 of cells and %.0f um2 of macros fill %.1f%% of the %.2f x %.2f um core" \
+  $cell_area $macro_area [expr {100 * $start_utilization}] $core_width $core_height]
 
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]

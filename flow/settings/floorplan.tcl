@@ -1,10 +1,11 @@
 # Floorplan settings
 
-# Outline
-# The core is sized from the netlist, with its flops counted as their scan twins and room for the spare cells.
+# Outline, fixed at RTL freeze
+# The netlist's cells, with its flops at their scan size and 2% added for spare cells, fill 62% of this core
+# together with the macros.
 set site CoreSite
-set core_utilization 0.62
-set core_aspect 1.5
+set core_width 2941.92
+set core_height 1961.82
 set spare_share 0.02
 # Margins are whole sites and rows.
 set core_margin_x 11.52
