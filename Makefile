@@ -46,7 +46,7 @@ LAYOUT_SDC := constraints/layout.sdc
 export SYNTH_DIR FLOW_DIR DESIGN THREADS PDK_ROOT PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB MACRO_LEFS MACRO_SLOW_LIBS SYNTH_DONT_USE RTL_FILES FUNC_SDC
 export FAST_LIB MACRO_FAST_LIBS LAYOUT_SDC PNR_CTS_ARGS
 
-.PHONY: all synth floorplan place cts route eco gds views check_spares check_clocks signoff_timing signoff check_floorplan test_check_floorplan early equivalence clean FORCE
+.PHONY: all synth floorplan place cts route eco gds views check_spares check_clocks test_check_clocks signoff_timing signoff check_floorplan test_check_floorplan early equivalence clean FORCE
 all: place
 
 # Content hashes
@@ -165,32 +165,53 @@ check_clocks: $(FLOW_DIR)/final.def
 	CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_ROUTED=1 $(PNR_RUN) -log $(FLOW_DIR)/check_clocks.log scripts/check_clocks.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -E "^(clk|reg_clk|FAIL|clocks:)" $(FLOW_DIR)/check_clocks.log; exit $$status
 
+# Failing case: the ready register clocked through two delay cells must break the port-register bound.
+test_check_clocks: $(FLOW_DIR)/final.def
+	CHECK_ODB=$(FLOW_DIR)/final.odb BAD_ODB=$(FLOW_DIR)/check_clocks_bad.odb $(PNR_RUN) -log $(FLOW_DIR)/check_clocks_bad_build.log \
+	  tests/clocks/late_port_register.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/check_clocks_bad_build.log; exit 1; }
+	@CHECK_ODB=$(FLOW_DIR)/check_clocks_bad.odb $(PNR_RUN) -log $(FLOW_DIR)/check_clocks_bad.log scripts/check_clocks.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E "^(FAIL|clocks:)" $(FLOW_DIR)/check_clocks_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "test_check_clocks: FAIL, the late port register passed"; exit 1; fi; \
+	  grep -q '^FAIL clk at slow: port register u_dispatcher.smp_ready' $(FLOW_DIR)/check_clocks_bad.log \
+	    || { echo "test_check_clocks: FAIL, the late register was not the one named"; exit 1; }
+	@echo "test_check_clocks: PASS, the late port register is caught"
+
 # Hand-off views, each timing corner written in a session of its own
+# With several corners loaded, a timing model of the fast corner takes the slow corner's delays.
+TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_TYP_LIBS := $(foreach macro,$(MACROS),$(BUILD)/kit/$(macro)_typ_1p20V_25C.lib)
 VIEWS_DIR := $(BUILD)/views
-VIEW_INPUTS := flow/views.tcl $(FUNC_SDC) $(KIT_VIEWS) $(FAST_LIB) $(MACRO_FAST_LIBS) $(FLOW_DIR)/final.def
-$(VIEWS_DIR)/$(DESIGN)_fast.lib: $(VIEW_INPUTS)
-	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIB) $(MACRO_FAST_LIBS)" VIEWS_DIR=$(VIEWS_DIR) \
-	  $(PNR_RUN) -log $(VIEWS_DIR)/fast.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/fast.log; exit 1; }
+VIEW_CORNERS := slow typ fast
+VIEW_LIBS_slow := $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+VIEW_LIBS_typ := $(TYP_LIB) $(MACRO_TYP_LIBS)
+VIEW_LIBS_fast := $(FAST_LIB) $(MACRO_FAST_LIBS)
+VIEW_INPUTS := flow/views.tcl $(FUNC_SDC) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(FLOW_DIR)/final.def
 
-$(VIEWS_DIR)/$(DESIGN)_slow.lib: $(VIEW_INPUTS)
+define corner_view
+$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(VIEW_INPUTS) $(VIEW_LIBS_$(1))
 	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIB) $(MACRO_SLOW_LIBS)" VIEWS_DIR=$(VIEWS_DIR) \
-	  $(PNR_RUN) -log $(VIEWS_DIR)/slow.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/slow.log; exit 1; }
+	VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEWS_DIR=$(VIEWS_DIR) \
+	  $(PNR_RUN) -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner))))
 
-views: $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib $(FLOW_DIR)/final.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(FLOW_DIR)/final.gds
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
 	cp constraints/func.sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc
 	cp constraints/shift.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
-	@ls $(VIEWS_DIR)
+	@ls -l $(VIEWS_DIR)
 
 # Sign-off: timing between layouts, the whole run, and the project's own checks
 signoff_timing: $(FLOW_DIR)/final.gds
 	signoff run signoff/$(DESIGN).toml --only slack,electrical --out $(BUILD)/signoff/timing
 
-signoff: $(FLOW_DIR)/final.gds check_spares check_clocks
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
+# The whole run from a clean checkout: the project's checks first, then every check of the command.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: $(FLOW_DIR)/final.gds model_test reset_xcheck check_floorplan check_spares check_clocks scan_shift
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings/floorplan.tcl \
@@ -221,7 +242,7 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Continuous integration: function, the flow through routing, the project's own checks, constraints and equivalence
-check: model_test reset_xcheck test_reset_xcheck function gds check_floorplan test_check_floorplan check_spares \
+check: model_test reset_xcheck test_reset_xcheck function gds check_floorplan test_check_floorplan check_spares check_clocks test_check_clocks \
        scan_shift test_scan_shift early signoff_timing equivalence equivalence_routed
 	@echo "check: all steps passed"
 

@@ -1,4 +1,4 @@
-# Hand-off views of one timing corner: Liberty, and at the slow corner the LEF abstract and parasitics
+# Hand-off views of one timing corner: Liberty, and at the slow corner the LEF abstract
 
 set corner $::env(VIEW_CORNER)
 set directory $::env(VIEWS_DIR)
@@ -29,7 +29,6 @@ set_propagated_clock [all_clocks]
 read_spef $::env(FLOW_DIR)/final.spef
 
 write_timing_model -library_name $::env(DESIGN)_$corner $directory/$::env(DESIGN)_$corner.lib
-file copy -force $::env(FLOW_DIR)/final.spef $directory/$::env(DESIGN)_$corner.spef
 if {$corner eq "slow"} {
   write_abstract_lef $directory/$::env(DESIGN).lef
 }

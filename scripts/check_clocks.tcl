@@ -1,6 +1,9 @@
 # Clock latency and skew per clock and corner, and the port registers against the mean arrival
 
 source flow/corners.tcl
+if {[info exists ::env(PNR_NAMES)]} {
+  source $::env(PNR_NAMES)
+}
 read_db $::env(CHECK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
@@ -18,7 +21,9 @@ set failures {}
 
 # Latency of a register clock pin, midway between early and late
 proc latency {pin clock corner} {
-  set text [with_output_to_variable report_arrival -scene $corner -digits 6 $pin]
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 6 $pin
+  }
   set head "([get_name $clock] ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
@@ -43,8 +48,9 @@ foreach port $data_ports {
     set ends [all_fanin -to $port -startpoints_only -flat]
   }
   foreach end $ends {
-    if {[get_property $end object_class] eq "pin"} {
-      lappend port_cells [get_cells -of_objects $end]
+    # Ports among the ends have no cell.
+    if {![catch {get_cells -of_objects $end} cell] && $cell ne ""} {
+      lappend port_cells $cell
     }
   }
 }
