@@ -390,10 +390,17 @@ def main():
     cells = read_lef(arguments.lef)
     design = read_def(arguments.def_file)
     die = design["die"]
-    settings["core_width"] = (die[2] - die[0]) / design["dbu"] - 2 * float(settings["core_margin_x"])
-    settings["core_height"] = (die[3] - die[1]) / design["dbu"] - 2 * float(settings["core_margin_y"])
-    settings["band_height"] = settings["core_height"] / int(settings["lane_count"])
     check = Check()
+
+    # Outline of the layout against the one fixed in the settings
+    width = (die[2] - die[0]) / design["dbu"] - 2 * float(settings["core_margin_x"])
+    height = (die[3] - die[1]) / design["dbu"] - 2 * float(settings["core_margin_y"])
+    check.expect(abs(width - float(settings["core_width"])) < 0.01 and abs(height - float(settings["core_height"])) < 0.01,
+                 f"core {width:.2f} x {height:.2f} um is not the {float(settings['core_width']):.2f} x "
+                 f"{float(settings['core_height']):.2f} um of the settings")
+    settings["core_width"] = width
+    settings["core_height"] = height
+    settings["band_height"] = settings["core_height"] / int(settings["lane_count"])
     check_outline(check, design, cells, settings)
     boxes = macro_boxes(design, cells)
     check_macros(check, design, cells, settings, boxes)
