@@ -46,7 +46,7 @@ LAYOUT_SDC := constraints/layout.sdc
 export SYNTH_DIR FLOW_DIR DESIGN THREADS PDK_ROOT PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB MACRO_LEFS MACRO_SLOW_LIBS SYNTH_DONT_USE RTL_FILES FUNC_SDC
 export FAST_LIB MACRO_FAST_LIBS LAYOUT_SDC PNR_CTS_ARGS
 
-.PHONY: all synth floorplan place cts route eco gds views check_spares check_clocks test_check_clocks signoff_timing signoff check_floorplan test_check_floorplan early equivalence clean FORCE
+.PHONY: all synth floorplan place cts route eco gds views check_spares test_check_spares check_clocks test_check_clocks signoff_timing signoff check_floorplan test_check_floorplan early equivalence clean FORCE
 all: place
 
 # Content hashes
@@ -161,6 +161,18 @@ FLOW_LEFS := $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
 check_spares: $(FLOW_DIR)/final.def
 	python3 scripts/check_spares.py --def $(FLOW_DIR)/final.def $(FLOW_LEFS)
 
+# Failing case: lane 1's add-compare-select group moved 200 um east must break the 60 um reach.
+test_check_spares: $(FLOW_DIR)/final.def
+	python3 tests/spares/move_group.py --def $(FLOW_DIR)/final.def --group spare_acs_lane1 --dx-um 200 \
+	  --out $(FLOW_DIR)/spares_bad.def
+	@python3 scripts/check_spares.py --def $(FLOW_DIR)/spares_bad.def $(FLOW_LEFS) > $(FLOW_DIR)/check_spares_bad.log; \
+	  status=$$?; grep -E "^(FAIL|spares:)" $(FLOW_DIR)/check_spares_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "test_check_spares: FAIL, the moved group passed"; exit 1; fi; \
+	  grep -q '^FAIL spare_acs_lane1 is' $(FLOW_DIR)/check_spares_bad.log \
+	    || { echo "test_check_spares: FAIL, the moved group was not the one named"; exit 1; }
+	@rm -f $(FLOW_DIR)/spares_bad.def
+	@echo "test_check_spares: PASS, the moved group is caught"
+
 check_clocks: $(FLOW_DIR)/final.def
 	CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_ROUTED=1 $(PNR_RUN) -log $(FLOW_DIR)/check_clocks.log scripts/check_clocks.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -E "^(clk|reg_clk|FAIL|clocks:)" $(FLOW_DIR)/check_clocks.log; exit $$status
@@ -242,7 +254,7 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Continuous integration: function, the flow through routing, the project's own checks, constraints and equivalence
-check: model_test reset_xcheck test_reset_xcheck function gds check_floorplan test_check_floorplan check_spares check_clocks test_check_clocks \
+check: model_test reset_xcheck test_reset_xcheck function gds check_floorplan test_check_floorplan check_spares test_check_spares check_clocks test_check_clocks \
        scan_shift test_scan_shift early signoff_timing equivalence equivalence_routed
 	@echo "check: all steps passed"
 
