@@ -478,10 +478,15 @@ Floorplan
 The macros' LEF areas are 0.150 mm2 (512x64), 0.093 mm2 (256x64) and 0.0885 mm2
 (512x16), 0.513 mm2 a lane and 1.54 mm2 in all. With the cell area of about 1.79 mm2, cells
 and macros come to about 3.33 mm2. At 62% starting utilization, spare cells included, the
-core is about 5.37 mm2, about 2,840 by 1,890 um. The measured netlist is larger than
-planned (114,407 cells), so the floorplan script sizes the core from it, counting every
-flop at its scan size and adding 2% for spare cells: 2,941.92 by 1,961.82 um today. The
-outline is fixed at RTL freeze from the measured cell area.
+core is about 5.37 mm2, about 2,840 by 1,890 um.
+
+The outline was fixed at RTL freeze from the measured netlist, which is larger than planned
+(114,407 cells). With every flop counted at its scan size the cells take 1,996,637 um2, and
+2% more are added for spare cells. With the macros' 1,540,280 um2 that is 3,576,850 um2,
+so 62% starting utilization asks for 5,769,112 um2 of core. At an aspect of 3:2, rounded up
+to whole sites (0.48 um) and to three bands of whole rows (3.78 um), the core is 2,941.92
+by 1,961.82 um (5.772 mm2, 61.97% at the start). With margins of 11.52 and 11.34 um the die
+is 2,964.96 by 1,984.50 um (5.884 mm2).
 
 The lanes are horizontal bands about 630 um high across the full width, lane 0 north,
 because each lane's data flows west to east. Each band has its two observation buffers in a
@@ -510,9 +515,25 @@ Power grid
 
 Metal1 rails, Metal5 straps that cross the SRAMs' Metal4 supply pins, and TopMetal1 straps
 over the whole core carry the supplies. The block's supply pins are on TopMetal1, and
-nothing is drawn on TopMetal2. Signals use Metal1 to Metal5. The strap widths and pitches
-follow from the typical-corner power for a static drop of 3% per rail. The derivation is
-given with the first measured power in the run records.
+nothing is drawn on TopMetal2. Signals use Metal1 to Metal5.
+
+The 3% static drop per rail (36 mV at 1.2 V) is shared between the chip's grid down to
+the block's TopMetal1 pins and the block's own grid below them, since the two drops add.
+The block takes at most 1% (12 mV) and leaves 2% to the chip. On the sustained workload
+the block draws 190.8 mW at the typical corner (run r05), 159 mA a rail, or 27.6 mA/mm2
+over the core. The grid is sized for that as follows.
+
+- TopMetal1 straps, 2.2 um wide at a 75.6 um pitch a pair, cross the core north to south.
+  The chip feeds them from TopMetal2 at its own strap pitch. Even if it fed them only at
+  the block's north and south edges, one strap (about 4 mA over 1,962 um, about 9.5 mOhm a
+  um) would drop I R L / 8, about 9 mV, inside the block's share.
+- Metal1 rails, 0.44 um wide, carry a row's current (about 0.1 uA a um) at most 38 um to
+  the nearest strap of their net, which drops under 0.1 mV.
+- Metal5 straps, 2.0 um wide at a 20 um pitch, cross every SRAM's Metal4 supply pins, so
+  no macro pin is further than 20 um from a strap.
+
+Sign-off's static analysis, with the supplies fed over the block's TopMetal1 pins, gives
+1.28 mV (0.11%) on VDD and 1.92 mV (0.16%) on VSS on that workload (run r05).
 
 Spare cells
 -----------
@@ -647,3 +668,17 @@ their 80 ns minimum, a few register accesses and one short burst, and fails if
 ``smp_ready``, ``dec_valid``, ``dec_last``, ``reg_ack`` or ``scan_out`` is ever unknown
 after the release. Each check has a failing case: a chain with two scan inputs swapped,
 and a reset synchronizer that never asserts.
+
+The clock check reads the routed layout with extracted parasitics at the slow and fast
+corners. For each clock it reports the insertion delay and its spread over the registers,
+and it fails if a port register (one that captures from a data input or launches into a
+data output of the sample, output or register interface) arrives more than 300 ps from the
+mean arrival of its clock (500 ps where macros are on that clock). Its failing case clocks
+the ``smp_ready`` register through six extra buffers.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit dbfbe74, after the first whole sign-off run and the runs that
+followed it had called for no RTL change. From then on a change to ``rtl/`` needs a reason
+from a report, a review or a failing test, given in its commit and in its run record.

@@ -54,3 +54,12 @@ diagnosis and what followed.
      - 0
      - 0 (DRC and LVS pass)
      - 2.206 mm2 of cells, 64.9%
+   * - :doc:`r05_port_buffers_and_power`
+     - abe9112
+     - sign-off timing, electrical, power and IR drop
+     - +0.632
+     - 0
+     - +0.008 (fast)
+     - 0
+     - 0 (router)
+     - 3.738 mm2 with macros, 65% of the core
