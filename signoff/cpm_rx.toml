@@ -31,7 +31,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout flow; the RTL ties scan_out low"
 
-# The kit's extra DRC rules run on one core for over an hour at this size; a release run includes them.
+# The kit's extra DRC rules run on one core for over an hour at this size, and a release of a block of over
+# 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
 
