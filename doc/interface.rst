@@ -136,6 +136,16 @@ has fallen. All signals are sampled on ``reg_clk``. Each access is performed exa
 in the core, and a write takes effect in the core before ``reg_ack`` rises. An access takes
 about ten ``reg_clk`` cycles.
 
+The request and acknowledge levels cross between the clocks through two-flop
+synchronizers, so the return to idle has a fixed length to within one ``reg_clk`` cycle.
+The shell lowers its request level at the ``reg_clk`` edge that first samples ``reg_req``
+low. The core sees this at its second ``clk`` edge after that and lowers its acknowledge
+level at the third, more than 16 ns and at most 24 ns after the ``reg_clk`` edge. The
+shell sees the acknowledge level low at its second ``reg_clk`` edge after the fall and
+lowers ``reg_ack`` at the third. So ``reg_ack`` falls at the third or fourth rising
+``reg_clk`` edge after the one that first samples ``reg_req`` low (60 or 80 ns later),
+whatever the phase between ``clk`` at 8 ns and ``reg_clk`` at 20 ns.
+
 The shell holds the address, direction and write data in flops that have no functional
 reset and load only while the handshake is idle. The core holds the read data in flops
 that have no functional reset and load only at the access. So a reset of either side can

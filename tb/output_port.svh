@@ -193,6 +193,32 @@ initial forever begin
     fail("reg_ack is not low during a reset");
 end
 
+// reg_ack return
+// reg_ack must fall at the third or fourth reg_clk edge after the one that first samples
+// reg_req low. We judge each edge 1 ns after it, when the design has settled and before the
+// host drives on the falling edge. A reset during the return ends the count.
+int return_edges = -1;
+
+initial forever begin
+  @(posedge reg_clk);
+  #1.0;
+  if (!bench_armed || rst_n !== 1'b1 || reg_rst_n !== 1'b1) return_edges = -1;
+  else if (return_edges < 0) begin
+    if (reg_ack === 1'b1 && reg_req === 1'b0) return_edges = 0;
+  end else begin
+    return_edges++;
+    if (reg_ack !== 1'b1) begin
+      if (return_edges < 3)
+        fail($sformatf("reg_ack falls at reg_clk edge %0d after reg_req is sampled low, expected edge 3 or 4",
+                       return_edges));
+      return_edges = -1;
+    end else if (return_edges >= 4) begin
+      fail("reg_ack is still high at reg_clk edge 4 after reg_req is sampled low, expected it to fall at edge 3 or 4");
+      return_edges = -1;
+    end
+  end
+end
+
 // Wait until every burst that has ended at the input has left.
 task automatic drain(input longint limit);
   longint start;

@@ -153,8 +153,10 @@ task automatic handshake(input bit write, input logic [7:0] address, input logic
     apply_write(address, data);
   end
 
-  // Return to idle; the held fields may change once reg_ack is high.
+  // Return to idle; the held fields may change once reg_ack is high. Every other access holds
+  // reg_req a cycle longer, so that the return starts at both phases of reg_clk against clk.
   @(negedge reg_clk);
+  if (register_accesses % 2 == 0) @(negedge reg_clk);
   reg_req = 1'b0;
   reg_we = random32() % 2;
   reg_addr = 8'(random32());
