@@ -676,6 +676,34 @@ data output of the sample, output or register interface) arrives more than 300 p
 mean arrival of its clock (500 ps where macros are on that clock). Its failing case clocks
 the ``smp_ready`` register through six extra buffers.
 
+Sign-off's mutant check draws 30 mutants of the RTL and 20 of its control logic. The
+testbench catches 26 and 20 of them. The four that survive cannot be told from the design
+at the block's ports in a zero-delay simulation, for the reasons below. Each would need a
+check inside the lane or a timed simulation, which the testbench does not have.
+
+=====================================  =====================================================
+mutant                                 why no port-level test can catch it
+=====================================  =====================================================
+inner SISO, ``stage_valid[7]`` stuck   ``tok_last`` is shared by both SISOs, so the extra
+at 1 in ``pass_done``                  pulse comes only after the last token of an outer
+                                       forward pass. The lane control is then in the outer
+                                       backward pass and reads the inner pass's end only
+                                       during inner passes.
+outer SISO, ``stage_valid`` never      The lane's clock is stopped during reset. Stale valid
+reset                                  bits can only write metric address 0 and the
+                                       recursion register in the first cycles after the
+                                       lane wakes, before any token. The next inner forward
+                                       pass rewrites that address, and the first outer token
+                                       loads the start metrics.
+clock gate, test enable inverted       The lane's clock is never gated, which changes power
+                                       alone. Every lane flop loads under an enable or holds
+                                       state that nothing reads while the lane is idle.
+LLR store, write clock inverted        Each write lands half a cycle early with the same
+                                       inputs, and no read of that store overlaps the pass
+                                       that writes it. Only static timing of the half-cycle
+                                       path, or a timed gate-level simulation, shows it.
+=====================================  =====================================================
+
 RTL freeze
 ----------
 
