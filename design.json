@@ -69,7 +69,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=regs"
+      "+test=regs",
+      "+test=phases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -133,18 +133,34 @@ while ``reg_ack`` is high. The host then lowers ``reg_req``, and the block lower
 ``reg_ack``. The host keeps ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable from raising
 ``reg_req`` until ``reg_ack`` rises, and raises ``reg_req`` again only after ``reg_ack``
 has fallen. All signals are sampled on ``reg_clk``. Each access is performed exactly once
-in the core, and a write takes effect in the core before ``reg_ack`` rises. An access takes
-about ten ``reg_clk`` cycles.
+in the core, and a write takes effect in the core before ``reg_ack`` rises. A whole
+access, from raising ``reg_req`` to the fall of ``reg_ack``, takes about ten ``reg_clk``
+cycles.
 
 The request and acknowledge levels cross between the clocks through two-flop
-synchronizers, so the return to idle has a fixed length to within one ``reg_clk`` cycle.
-The shell lowers its request level at the ``reg_clk`` edge that first samples ``reg_req``
-low. The core sees this at its second ``clk`` edge after that and lowers its acknowledge
-level at the third, more than 16 ns and at most 24 ns after the ``reg_clk`` edge. The
-shell sees the acknowledge level low at its second ``reg_clk`` edge after the fall and
-lowers ``reg_ack`` at the third. So ``reg_ack`` falls at the third or fourth rising
-``reg_clk`` edge after the one that first samples ``reg_req`` low (60 or 80 ns later),
-whatever the phase between ``clk`` at 8 ns and ``reg_clk`` at 20 ns.
+synchronizers, so the access and the return to idle each have a fixed length to within
+one ``reg_clk`` cycle. An access starts at the ``reg_clk`` edge that first samples
+``reg_req`` high while the shell is idle, and the shell raises its request level there.
+The core sees the level at its second ``clk`` edge after that. At the third it performs
+the access (a write lands in its register, the read data is held) and raises its
+acknowledge level, more than 16 ns and at most 24 ns after the ``reg_clk`` edge. The shell
+sees the acknowledge level at its second ``reg_clk`` edge after the rise and raises
+``reg_ack`` at the third, together with ``reg_rdata``. So ``reg_ack`` rises at the third
+or fourth rising ``reg_clk`` edge after the one that starts the access (60 or 80 ns
+later). The shell is idle after either reset and from the edge after ``reg_ack`` falls.
+
+The return to idle takes the same path. The shell lowers its request level at the
+``reg_clk`` edge that first samples ``reg_req`` low. The core sees this at its second
+``clk`` edge after that and lowers its acknowledge level at the third, again more than
+16 ns and at most 24 ns after the ``reg_clk`` edge. The shell sees the acknowledge level
+low at its second ``reg_clk`` edge after the fall and lowers ``reg_ack`` at the third. So
+``reg_ack`` falls at the third or fourth rising ``reg_clk`` edge after the one that first
+samples ``reg_req`` low (60 or 80 ns later).
+
+Both bounds hold whatever the phase between ``clk`` at 8 ns and ``reg_clk`` at 20 ns.
+The core's part ends more than 0.8 and at most 1.2 ``reg_clk`` periods after the shell's
+edge, so the shell's synchronizer first samples it at the first or the second edge after
+that one.
 
 The shell holds the address, direction and write data in flops that have no functional
 reset and load only while the handshake is idle. The core holds the read data in flops

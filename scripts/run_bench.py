@@ -14,7 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_PLUSARGS = [
     "+test=workload", "+test=random", "+test=stalls", "+test=commits", "+test=malformed",
     "+test=iterations", "+test=fullscale", "+test=reset_core", "+test=reset_reg",
-    "+test=reset_both", "+test=regs",
+    "+test=reset_both", "+test=regs", "+test=phases",
 ]
 
 # Kit simulation models that sign-off adds by itself; local runs add them here.

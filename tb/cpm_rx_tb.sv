@@ -82,9 +82,19 @@ module cpm_rx_tb;
     end
   end
 
-  // reg_clk starts at an odd phase, so that its edges never meet those of clk.
+  // reg_clk starts at an odd phase, so that its edges never meet those of clk. The phases run
+  // slows it to 20.1 ns, so that its phase against clk moves by 0.2 ns every two cycles. It
+  // also starts 25 ps later there, because from 3.3 ns its edges would lie on the 50 ps grid
+  // of clk's edges and meet some of them.
   initial begin
-    #3.3;
+    string test;
+    realtime start_ns;
+    start_ns = 3.3;
+    if ($value$plusargs("test=%s", test) && test == "phases") begin
+      reg_period_ns = 20.1;
+      start_ns = 3.325;
+    end
+    #(start_ns);
     forever begin
       #(reg_period_ns / 2.0);
       reg_clk = ~reg_clk;
@@ -121,6 +131,7 @@ module cpm_rx_tb;
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
       "regs": test_regs();
+      "phases": test_phases();
       default: fatal($sformatf("unknown test %s", test));
     endcase
 

@@ -193,6 +193,25 @@ initial forever begin
     fail("reg_ack is not low during a reset");
 end
 
+// Phase of reg_clk against clk
+// A reg_clk edge is placed in one of 16 bins by its time after the last rising clk edge.
+localparam int PHASE_BINS = 16;
+realtime clk_rise_time = 0.0;
+int request_bins [PHASE_BINS];
+int return_bins [PHASE_BINS];
+
+initial forever begin
+  @(posedge clk);
+  clk_rise_time = $realtime;
+end
+
+function automatic int phase_bin(input realtime edge_time);
+  realtime phase;
+  phase = edge_time - clk_rise_time;
+  phase -= period_ns * $floor(phase / period_ns);
+  return int'($floor(phase * PHASE_BINS / period_ns));
+endfunction
+
 // reg_ack return
 // reg_ack must fall at the third or fourth reg_clk edge after the one that first samples
 // reg_req low. We judge each edge 1 ns after it, when the design has settled and before the
@@ -204,7 +223,10 @@ initial forever begin
   #1.0;
   if (!bench_armed || rst_n !== 1'b1 || reg_rst_n !== 1'b1) return_edges = -1;
   else if (return_edges < 0) begin
-    if (reg_ack === 1'b1 && reg_req === 1'b0) return_edges = 0;
+    if (reg_ack === 1'b1 && reg_req === 1'b0) begin
+      return_edges = 0;
+      return_bins[phase_bin($realtime - 1.0)]++;
+    end
   end else begin
     return_edges++;
     if (reg_ack !== 1'b1) begin
@@ -215,6 +237,58 @@ initial forever begin
     end else if (return_edges >= 4) begin
       fail("reg_ack is still high at reg_clk edge 4 after reg_req is sampled low, expected it to fall at edge 3 or 4");
       return_edges = -1;
+    end
+  end
+end
+
+// reg_ack rise
+// An access starts at the reg_clk edge that first samples reg_req high while the shell is
+// idle. The core performs it at its third clk edge after that, more than 16 ns and at most
+// 24 ns later, and reg_ack must rise at the third or fourth reg_clk edge after the start.
+// The shell is idle from the third edge at which both resets are high, and again from the
+// edge after reg_ack falls. As for the return, each edge is judged 1 ns after it.
+event request_edge;
+int request_edge_bin = 0;
+int release_edges = 0;
+bit shell_idle = 0;
+bit acknowledged = 0;
+int request_edges = -1;
+
+initial forever begin
+  @(posedge reg_clk);
+  if (!bench_armed || rst_n !== 1'b1 || reg_rst_n !== 1'b1) begin
+    release_edges = 0;
+    shell_idle = bench_armed;
+    request_edges = -1;
+  end else begin
+    if (release_edges < 3) release_edges++;
+    if (request_edges >= 0) request_edges++;
+    else if (release_edges == 3 && shell_idle && reg_req === 1'b1) begin
+      shell_idle = 0;
+      request_edges = 0;
+      request_edge_bin = phase_bin($realtime);
+      request_bins[request_edge_bin]++;
+      -> request_edge;
+    end
+  end
+
+  #1.0;
+  if (rst_n !== 1'b1 || reg_rst_n !== 1'b1) begin
+    request_edges = -1;
+    acknowledged = 0;
+  end else if (bench_armed) begin
+    if (request_edges >= 0 && reg_ack === 1'b1) begin
+      if (request_edges < 3)
+        fail($sformatf("reg_ack rises at reg_clk edge %0d after the request edge, expected edge 3 or 4", request_edges));
+      request_edges = -1;
+    end else if (request_edges >= 4) begin
+      fail("reg_ack is still low at reg_clk edge 4 after the request edge, expected it to rise at edge 3 or 4");
+      request_edges = -1;
+    end
+    if (reg_ack === 1'b1) acknowledged = 1;
+    else if (acknowledged) begin
+      acknowledged = 0;
+      shell_idle = 1;
     end
   end
 end

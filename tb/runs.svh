@@ -631,3 +631,141 @@ task automatic test_regs();
     end else fail("the malformed case has no record for the open-burst check");
   end
 endtask
+
+// Phase sweep
+// reg_clk runs at 20.1 ns in this run, so its phase against clk covers a whole clk period
+// every 40 cycles. Each access below is started in a chosen phase bin, and the resets are
+// swept over the first ten reg_clk cycles of an access, counted from its request edge. A
+// reset is counted in the bin of that edge.
+localparam int PHASE_HITS_MIN = 3;
+localparam int ACCESS_CYCLES = 10;
+int reset_bins [3][PHASE_BINS];
+int reset_cycles [3][ACCESS_CYCLES];
+
+// The host raises reg_req on the next falling edge, so an access posted at the edge found
+// here starts at the following rising edge, which lies in the given bin.
+task automatic wait_for_phase(input int bin);
+  for (int count = 0; count < 100; count++) begin
+    @(posedge reg_clk);
+    if (phase_bin($realtime + reg_period_ns) == bin) return;
+  end
+  fatal($sformatf("phase bin %0d is not reached in 100 reg_clk cycles", bin));
+endtask
+
+task automatic check_staging(input int slot, input string what);
+  logic [31:0] value, mask;
+  register_read(slot_address(slot), value);
+  mask = slot_mask(slot);
+  if ((value & mask) !== (staging_model[slot] & mask)
+      && !(staging_uncertain[slot] && (value & mask) === (staging_other[slot] & mask)))
+    fail($sformatf("%s: staging register 0x%02h reads 0x%08h, written 0x%08h%s", what, slot_address(slot), value,
+                   staging_model[slot], staging_uncertain[slot] ? $sformatf(" or 0x%08h", staging_other[slot]) : ""));
+  else if (staging_uncertain[slot]) begin
+    staging_model[slot] = value & mask;
+    staging_uncertain[slot] = 0;
+  end
+endtask
+
+function automatic void judge_bins(input string what, input int hits [PHASE_BINS]);
+  string counts;
+  int covered;
+  counts = "";
+  covered = 0;
+  for (int b = 0; b < PHASE_BINS; b++) begin
+    counts = {counts, $sformatf(" %0d", hits[b])};
+    if (hits[b] > 0) covered++;
+    if (hits[b] < PHASE_HITS_MIN)
+      fail($sformatf("%s: phase bin %0d (%0.1f to %0.1f ns after clk) has %0d, expected at least %0d", what, b,
+                     b * period_ns / PHASE_BINS, (b + 1) * period_ns / PHASE_BINS, hits[b], PHASE_HITS_MIN));
+  end
+  $display("%s by phase bin:%s, %0d of %0d bins hit", what, counts, covered, PHASE_BINS);
+endfunction
+
+task automatic test_phases();
+  string kind_name [3], kind_plural [3];
+  int list [$];
+  kind_name = '{"register port reset", "core reset", "reset of both domains"};
+  kind_plural = '{"register port resets", "core resets", "resets of both domains"};
+  $display("reg_clk period %0.3f ns, phase bins of %0.3f ns", reg_period_ns, period_ns / PHASE_BINS);
+
+  // Writes with read-back
+  for (int n = 0; n < 4 * PHASE_BINS; n++) begin
+    int slot;
+    logic [31:0] data;
+    slot = n % 6;
+    data = random32();
+    if (stored_value(slot, data) === staging_model[slot]) data = ~data;
+    wait_for_phase(n % PHASE_BINS);
+    register_write(slot_address(slot), data);
+    check_register(slot_address(slot), stored_value(slot, data), slot_mask(slot), "read-back in the phase sweep");
+  end
+
+  // Resets at minimum length
+  // Asserting them 0.5 to 19.5 ns after a reg_clk edge, in 0.1 ns steps, keeps both their
+  // edges at least 25 ps away from every clock edge.
+  for (int n = 0; n < 3 * 4 * PHASE_BINS; n++) begin
+    int point, kind, bin, cycle, slot;
+    bit write, known;
+    logic [31:0] data, expected, read_data;
+    access_status_t status;
+    string what;
+    point = n / 3;
+    kind = n % 3;
+    cycle = point % ACCESS_CYCLES;
+    slot = random_range(0, 5);
+    write = kind != 0 || point % 4 != 3;
+    data = random32();
+    if (stored_value(slot, data) === staging_model[slot]) data = ~data;
+    expected = staging_model[slot];
+    known = !staging_uncertain[slot];
+    abandon_on_reset = (point / 4) % 2;
+    wait_for_phase(point % PHASE_BINS);
+    fork
+      register_access(write, slot_address(slot), data, read_data, status);
+      begin
+        @(request_edge);
+        bin = request_edge_bin;
+        repeat (cycle) @(posedge reg_clk);
+        #(0.1 * random_range(5, 195));
+        case (kind)
+          0: register_reset_pulse(MIN_RESET_NS);
+          1: core_reset_pulse(MIN_RESET_NS);
+          default: both_reset_pulse(MIN_RESET_NS);
+        endcase
+        if (kind != 0) fork check_ready_after_release(1'b1); join_none
+      end
+    join
+    abandon_on_reset = 0;
+    reset_bins[kind][bin]++;
+    reset_cycles[kind][cycle]++;
+    what = $sformatf("%s in cycle %0d of a %s in phase bin %0d%s", kind_name[kind], cycle, write ? "write" : "read",
+                     bin, (status == ACCESS_ABANDONED) ? ", request dropped" : ", request held");
+    if (!write && status == ACCESS_DONE && known
+        && (read_data & slot_mask(slot)) !== (expected & slot_mask(slot)))
+      fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, slot_address(slot), read_data, expected));
+    check_staging(slot, what);
+  end
+
+  // Decoding after the sweep
+  load_case({case_root, "/resets"});
+  all_records(list);
+  while (list.size() > 3) void'(list.pop_back());
+  set_limits(list, 0);
+  ready_mode = READY_RANDOM;
+  run_records(list);
+  drain(progress_limit);
+  check_counters("after the phase sweep");
+  take_port();
+  check_configuration("after the phase sweep");
+  give_port();
+
+  judge_bins("request edges", request_bins);
+  judge_bins("return edges", return_bins);
+  for (int kind = 0; kind < 3; kind++) begin
+    string counts;
+    judge_bins(kind_plural[kind], reset_bins[kind]);
+    counts = "";
+    for (int cycle = 0; cycle < ACCESS_CYCLES; cycle++) counts = {counts, $sformatf(" %0d", reset_cycles[kind][cycle])};
+    $display("%s by reg_clk cycle of the access:%s", kind_plural[kind], counts);
+  end
+endtask
