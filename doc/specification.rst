@@ -652,9 +652,15 @@ Verification
 The reference model in ``model/`` follows this specification bit for bit, and its tests
 cover the metric-spread bound, the pruned permutation, framing and decoding. The
 self-checking top-level testbench in ``tb/`` checks every word and descriptor against the
-model's expected values in ``tests/cases`` over eleven runs: the sustained workload,
+model's expected values in ``tests/cases`` over twelve runs: the sustained workload,
 random settings, output stalls, commits while bursts wait, malformed bursts, iteration
-counts, full-scale inputs, each reset alone and both together, and the register map.
+counts, full-scale inputs, each reset alone and both together, the register map, and a
+phase sweep. In the phase sweep ``reg_clk`` runs at 20.1 ns, so its edges move across the
+whole ``clk`` period. Register accesses and resets of each domain alone and both together,
+each at its 80 ns minimum and in each ``reg_clk`` cycle of an access, are placed in each of
+16 phase bins, and the run fails if a bin is hit fewer than three times. Every run checks
+that ``reg_ack`` rises and falls at the third or fourth ``reg_clk`` edge, as the interface
+description states.
 
 Two short checks cover what sign-off does not measure. The scan shift check traces the 16
 chains of the layout from ``scan_in`` to ``scan_out`` through the scan inputs, buffers and

@@ -63,3 +63,12 @@ diagnosis and what followed.
      - 0
      - 0 (router)
      - 3.738 mm2 with macros, 65% of the core
+   * - :doc:`r06_clean_signoff`
+     - 852916a
+     - whole sign-off run from a clean checkout, recorded
+     - +0.632
+     - 0
+     - +0.008 (fast)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 2.198 mm2 of cells, 5.772 mm2 core
