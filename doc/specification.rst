@@ -660,7 +660,9 @@ whole ``clk`` period. Register accesses and resets of each domain alone and both
 each at its 80 ns minimum and in each ``reg_clk`` cycle of an access, are placed in each of
 16 phase bins, and the run fails if a bin is hit fewer than three times. Every run checks
 that ``reg_ack`` rises and falls at the third or fourth ``reg_clk`` edge, as the interface
-description states.
+description states. These bounds count ``reg_clk`` edges, so a core-side synchronizer one
+``clk`` cycle longer would still pass them. Commits interrupted by a reset are covered by
+the reset runs at two phases only, not by the sweep.
 
 Two short checks cover what sign-off does not measure. The scan shift check traces the 16
 chains of the layout from ``scan_in`` to ``scan_out`` through the scan inputs, buffers and
