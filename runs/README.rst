@@ -72,3 +72,12 @@ diagnosis and what followed.
      - 0
      - 0 (DRC and LVS pass)
      - 2.198 mm2 of cells, 5.772 mm2 core
+   * - :doc:`r07_signoff_pass`
+     - 08aaea4
+     - whole sign-off run from a clean checkout, SIGNOFF PASS
+     - +0.632
+     - 0
+     - +0.008 (fast)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 2.198 mm2 of cells, 5.772 mm2 core
