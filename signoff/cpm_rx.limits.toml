@@ -75,3 +75,11 @@ output_pct = [0.0, 50.0]
 [[goal]]
 figure = "bench_lane_cycles"
 max = 18500
+
+# Outline: the die fixed at RTL freeze. The core of 2,941.92 x 1,961.82 um (3:2, long side west to east) holds
+# the frozen netlist's cells, spare cells and the fifteen SRAMs at 62% utilization; with its margins the die is
+# 2,964.96 x 1,984.50 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 5884000
