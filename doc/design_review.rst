@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan of ``cpm_rx`` was reviewed before design work by reviewers who had not written it
-and had only the requirements and the plan. They worked concrete cases through it and
-recomputed its budgets from the kit's LEF and Liberty views. A second review of the plan
-added cases S1 to S3. The table keeps every fault they could show, the fix that the
-specification now carries, and the test or run that covers it. No requirement was eased.
+The plan of ``cpm_rx`` was reviewed by reading, before design work, from the requirements
+and the plan alone. Concrete cases were worked through it and its budgets recomputed from
+the kit's LEF and Liberty views. A second reading of the plan added cases S1 to S3. The
+table keeps every fault that could be shown, the fix that the specification now carries,
+and the test or run that covers it. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +151,7 @@ specification now carries, and the test or run that covers it. No requirement wa
      - Bench run ``reset_reg`` (the shell reset swept over every cycle of a transfer) and
        ``reset_core``.
 
-The reviewers also worked through the following without finding a fault: the four
+The reading also went through the following without finding a fault: the four
 sequential passes never put two accesses on one memory port in a cycle and never read an
 LLR or metric word before it is written; the alignment leaves the previous decision at
 position 0; the decode schedule; the resets, the four-phase handshake and the scan plan;
