@@ -188,6 +188,44 @@ test_check_clocks: $(FLOW_DIR)/final.def
 	    || { echo "test_check_clocks: FAIL, the late register was not the one named"; exit 1; }
 	@echo "test_check_clocks: PASS, the late port register is caught"
 
+# Front end of the respin: every layer below Metal1 must match A0, since A1 changes only metal and vias.
+# A0 is read as it stands and never rebuilt here.
+XOR_BEFORE ?= $(FLOW_DIR)/final.gds
+XOR_AFTER ?= $(BUILD)/a1/final.gds
+XOR_DIR := $(BUILD)/xor
+PYTHON_EXE ?= python3
+XOR_FRONT_END = $(PYTHON_EXE) scripts/xor_front_end.py --layer-properties $(PLATFORM_DIR)/sg13g2.lyp --threads 2
+.PHONY: xor_front_end test_xor_front_end
+xor_front_end:
+	$(XOR_FRONT_END) $(XOR_BEFORE) $(XOR_AFTER)
+
+# Failing cases: one Activ shape of one cell moved by 0.1 um, NWell dropped with the top renamed, and a missing file.
+# A0 against itself must pass.
+test_xor_front_end:
+	@mkdir -p $(XOR_DIR)
+	@$(XOR_FRONT_END) $(XOR_BEFORE) $(XOR_BEFORE) > $(XOR_DIR)/same.log \
+	  || { tail -5 $(XOR_DIR)/same.log; echo "test_xor_front_end: FAIL, A0 against itself failed"; exit 1; }
+	@tail -1 $(XOR_DIR)/same.log
+	$(PYTHON_EXE) tests/xor/mutate_gds.py --gds $(XOR_BEFORE) --out $(XOR_DIR)/activ_moved.gds \
+	  --move-layer 1/0 --cell sg13g2_nand2_1 --dx-um 0.1
+	@if $(XOR_FRONT_END) $(XOR_BEFORE) $(XOR_DIR)/activ_moved.gds > $(XOR_DIR)/activ_moved.log; then \
+	  echo "test_xor_front_end: FAIL, the moved Activ shape passed"; exit 1; fi
+	@grep -E "^(FAIL|  difference|xor_front_end:)" $(XOR_DIR)/activ_moved.log
+	@grep -q "^FAIL Activ.drawing 1/0 differs" $(XOR_DIR)/activ_moved.log \
+	  || { echo "test_xor_front_end: FAIL, Activ was not the layer named"; exit 1; }
+	$(PYTHON_EXE) tests/xor/mutate_gds.py --gds $(XOR_BEFORE) --out $(XOR_DIR)/nwell_dropped.gds --drop-layer 31/0 --top cpm_rx_a1
+	@if $(XOR_FRONT_END) $(XOR_BEFORE) $(XOR_DIR)/nwell_dropped.gds > $(XOR_DIR)/nwell_dropped.log; then \
+	  echo "test_xor_front_end: FAIL, the copy without NWell passed"; exit 1; fi
+	@grep -E "^(FAIL|xor_front_end:)" $(XOR_DIR)/nwell_dropped.log
+	@grep -q "^FAIL NWell.drawing 31/0 only before" $(XOR_DIR)/nwell_dropped.log && grep -q "^FAIL top cells differ" $(XOR_DIR)/nwell_dropped.log \
+	  || { echo "test_xor_front_end: FAIL, the dropped layer or the top cell was not named"; exit 1; }
+	@rm -f $(XOR_DIR)/missing.gds
+	@if $(XOR_FRONT_END) $(XOR_BEFORE) $(XOR_DIR)/missing.gds > $(XOR_DIR)/missing.log; then \
+	  echo "test_xor_front_end: FAIL, a missing file passed"; exit 1; fi
+	@grep -E "^(FAIL|xor_front_end:)" $(XOR_DIR)/missing.log
+	@rm -f $(XOR_DIR)/activ_moved.gds $(XOR_DIR)/nwell_dropped.gds
+	@echo "test_xor_front_end: PASS, the moved shape, the dropped layer, the renamed top and the missing file are caught"
+
 # Hand-off views, each timing corner written in a session of its own
 # With several corners loaded, a timing model of the fast corner takes the slow corner's delays.
 TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
