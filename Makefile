@@ -120,7 +120,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha256
 route: $(FLOW_DIR)/5_route.odb
 
 # ECO on the routed database: last setup, hold and router repairs, or none
-ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/rcx.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
               flow/settings/cts.tcl flow/settings/route.tcl $(LAYOUT_CONSTRAINTS) $(CORNER_VIEWS) $(PLATFORM_DIR)/setRC.tcl \
               $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/eco.sha256: $(ECO_INPUTS) FORCE
@@ -133,7 +133,7 @@ $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.sha256
 eco: $(FLOW_DIR)/6_eco.odb
 
 # Fill, final database and DEF, netlists, parasitics
-FINISH_INPUTS := flow/finish.tcl flow/extract.tcl flow/corners.tcl flow/settings/floorplan.tcl flow/settings/route.tcl \
+FINISH_INPUTS := flow/finish.tcl flow/extract.tcl flow/rcx.tcl flow/corners.tcl flow/settings/floorplan.tcl flow/settings/route.tcl \
                  $(LAYOUT_CONSTRAINTS) $(CORNER_VIEWS) $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_DIR)/6_eco.odb
 $(FLOW_DIR)/finish.sha256: $(FINISH_INPUTS) FORCE
 	$(call input_hash,$(PNR_VERSION))
@@ -248,7 +248,9 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner))))
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(FLOW_DIR)/final.gds
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp $(FLOW_DIR)/final_slow.spef $(VIEWS_DIR)/$(DESIGN)_slow.spef
+	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN)_typ.spef
+	cp $(FLOW_DIR)/final_fast.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef
 	cp constraints/func.sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc
 	cp constraints/shift.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
 	@ls -l $(VIEWS_DIR)

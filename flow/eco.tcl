@@ -16,7 +16,7 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set_dont_use $layout_dont_use
 
 # Routed timing
-extract_routed $::env(FLOW_DIR)/6_eco_before.spef
+extract_routed $::env(FLOW_DIR)/6_eco_before
 report_stage 6_eco_before
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
@@ -29,8 +29,8 @@ if {[file exists $::env(FLOW_DIR)/5_route_drc.rpt]} {
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d router markers" $setup_slack $hold_slack $markers]
 
 # Repair
-# Cells move and wires change only where setup or hold fails or the router left markers.
-if {$setup_slack < 0 || $hold_slack < 0 || $markers > 0} {
+# Cells move and wires change only where setup fails, hold is below its margin or the router left markers.
+if {$setup_slack < 0 || $hold_slack < $eco_hold_margin || $markers > 0} {
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
@@ -38,15 +38,16 @@ if {$setup_slack < 0 || $hold_slack < 0 || $markers > 0} {
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin 0
   }
-  if {$hold_slack < 0} {
+  if {$hold_slack < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(FLOW_DIR)/6_eco_drc.rpt -verbose 1
-  extract_routed $::env(FLOW_DIR)/6_eco.spef
+  write_db $::env(FLOW_DIR)/6_eco.odb
+  extract_routed $::env(FLOW_DIR)/6_eco
   report_stage 6_eco
 } else {
-  puts "eco: timing is met and the route is clean, so nothing is changed"
+  puts "eco: timing is met with margin and the route is clean, so nothing is changed"
+  write_db $::env(FLOW_DIR)/6_eco.odb
 }
-write_db $::env(FLOW_DIR)/6_eco.odb

@@ -22,7 +22,7 @@ write_verilog -include_pwr_gnd $::env(FLOW_DIR)/final_physical.v
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-extract_routed $::env(FLOW_DIR)/final.spef
+extract_routed $::env(FLOW_DIR)/final
 report_design_area
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

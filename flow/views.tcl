@@ -26,7 +26,11 @@ close $sdc
 set ::clock_tree_built 1
 read_sdc $directory/$::env(DESIGN)_model_$corner.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_DIR)/final.spef
+if {$corner eq "typ"} {
+  read_spef $::env(FLOW_DIR)/final.spef
+} else {
+  read_spef $::env(FLOW_DIR)/final_$corner.spef
+}
 
 write_timing_model -library_name $::env(DESIGN)_$corner $directory/$::env(DESIGN)_$corner.lib
 if {$corner eq "slow"} {

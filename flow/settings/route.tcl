@@ -10,7 +10,9 @@ set antenna_margin 10
 
 set route_setup_margin 0.02
 set route_hold_margin 0.10
-set eco_hold_margin 0.05
+# Sign-off asks for 0.05 ns of hold at the fast corner. The ECO repairs to 0.065 ns, since the routes of its own
+# buffers and the cells that legalization moves take a few ps back.
+set eco_hold_margin 0.065
 
 # Fill cells only: the decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
