@@ -200,10 +200,63 @@ realtime clk_rise_time = 0.0;
 int request_bins [PHASE_BINS];
 int return_bins [PHASE_BINS];
 
+// Recent rising edges of both clocks
+localparam int EDGE_HISTORY = 32;
+realtime clk_rises [EDGE_HISTORY];
+realtime reg_clk_rises [EDGE_HISTORY];
+int clk_rise_count = 0;
+int reg_clk_rise_count = 0;
+
 initial forever begin
   @(posedge clk);
   clk_rise_time = $realtime;
+  clk_rises[clk_rise_count % EDGE_HISTORY] = $realtime;
+  clk_rise_count++;
 end
+
+initial forever begin
+  @(posedge reg_clk);
+  reg_clk_rises[reg_clk_rise_count % EDGE_HISTORY] = $realtime;
+  reg_clk_rise_count++;
+end
+
+// Time of the n-th rising edge of clk (or of reg_clk) after time t, or -1 if it has not
+// come yet or has left the history.
+function automatic realtime rise_after(input bit reg_side, input realtime t, input int n);
+  int count, first;
+  count = reg_side ? reg_clk_rise_count : clk_rise_count;
+  first = (count > EDGE_HISTORY) ? count - EDGE_HISTORY : 0;
+  for (int k = first; k < count; k++) begin
+    realtime rise;
+    rise = reg_side ? reg_clk_rises[k % EDGE_HISTORY] : clk_rises[k % EDGE_HISTORY];
+    if (rise > t) begin
+      n--;
+      if (n == 0) return rise;
+    end
+  end
+  return -1.0;
+endfunction
+
+// reg_ack in clk cycles
+// The core acts at its third clk edge after the shell's edge, and reg_ack follows at the
+// third reg_clk edge after that clk edge. This pins the edge down where the count of reg_clk
+// edges alone allows two.
+function automatic void check_ack_edge(input string what, input realtime shell_edge, input bit changed);
+  realtime core_edge, expected, now;
+  string level;
+  level = "high";
+  if (what == "rises") level = "low";
+  now = $realtime - 1.0;
+  core_edge = rise_after(1'b0, shell_edge, 3);
+  if (core_edge < 0.0) return;
+  expected = rise_after(1'b1, core_edge, 3);
+  if (changed && (expected < 0.0 || now < expected - 0.001 || now > expected + 0.001))
+    fail($sformatf("reg_ack %s at %0.1f ns, expected at the third reg_clk edge (%0.1f ns) after the third clk edge (%0.1f ns) after the shell's edge at %0.1f ns",
+                   what, now, expected, core_edge, shell_edge));
+  else if (!changed && expected >= 0.0 && now > expected - 0.001 && now < expected + 0.001)
+    fail($sformatf("reg_ack is still %s at the third reg_clk edge (%0.1f ns) after the third clk edge (%0.1f ns) after the shell's edge at %0.1f ns",
+                   level, expected, core_edge, shell_edge));
+endfunction
 
 function automatic int phase_bin(input realtime edge_time);
   realtime phase;
@@ -217,6 +270,7 @@ endfunction
 // reg_req low. We judge each edge 1 ns after it, when the design has settled and before the
 // host drives on the falling edge. A reset during the return ends the count.
 int return_edges = -1;
+realtime return_edge_time = 0.0;
 
 initial forever begin
   @(posedge reg_clk);
@@ -225,10 +279,12 @@ initial forever begin
   else if (return_edges < 0) begin
     if (reg_ack === 1'b1 && reg_req === 1'b0) begin
       return_edges = 0;
-      return_bins[phase_bin($realtime - 1.0)]++;
+      return_edge_time = $realtime - 1.0;
+      return_bins[phase_bin(return_edge_time)]++;
     end
   end else begin
     return_edges++;
+    check_ack_edge("falls", return_edge_time, reg_ack !== 1'b1);
     if (reg_ack !== 1'b1) begin
       if (return_edges < 3)
         fail($sformatf("reg_ack falls at reg_clk edge %0d after reg_req is sampled low, expected edge 3 or 4",
@@ -249,6 +305,7 @@ end
 // edge after reg_ack falls. As for the return, each edge is judged 1 ns after it.
 event request_edge;
 int request_edge_bin = 0;
+realtime request_edge_time = 0.0;
 int release_edges = 0;
 bit shell_idle = 0;
 bit acknowledged = 0;
@@ -266,6 +323,7 @@ initial forever begin
     else if (release_edges == 3 && shell_idle && reg_req === 1'b1) begin
       shell_idle = 0;
       request_edges = 0;
+      request_edge_time = $realtime;
       request_edge_bin = phase_bin($realtime);
       request_bins[request_edge_bin]++;
       -> request_edge;
@@ -277,6 +335,7 @@ initial forever begin
     request_edges = -1;
     acknowledged = 0;
   end else if (bench_armed) begin
+    if (request_edges > 0) check_ack_edge("rises", request_edge_time, reg_ack === 1'b1);
     if (request_edges >= 0 && reg_ack === 1'b1) begin
       if (request_edges < 3)
         fail($sformatf("reg_ack rises at reg_clk edge %0d after the request edge, expected edge 3 or 4", request_edges));
