@@ -127,8 +127,9 @@ task automatic handshake(input bit write, input logic [7:0] address, input logic
   end
 
   if (request_status == ACCESS_ABANDONED) begin
-    // Performed once or not at all: a staging write leaves either value, and a commit may
-    // land until the shell is idle again.
+    // Performed once or not at all: a staging write leaves either value. A commit may land
+    // until the shell is idle again, and its window stays open after that, because the
+    // active set may still be the old one. A read of the active set settles it.
     int slot;
     slot = address_slot(address);
     if (write && slot >= 0) begin
@@ -138,7 +139,6 @@ task automatic handshake(input bit write, input logic [7:0] address, input logic
     if (is_commit) begin
       while (reg_rst_n !== 1'b1) @(posedge reg_clk);
       repeat (8) @(posedge reg_clk);
-      if (core_epoch == epoch) event_end[commit_event] = $realtime;
     end
     return;
   end

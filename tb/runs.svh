@@ -641,6 +641,9 @@ localparam int PHASE_HITS_MIN = 3;
 localparam int ACCESS_CYCLES = 10;
 int reset_bins [3][PHASE_BINS];
 int reset_cycles [3][ACCESS_CYCLES];
+int commit_bins [3][PHASE_BINS];
+int commit_cycles [3][ACCESS_CYCLES + 1];
+int copy_hits [3];
 
 // The host raises reg_req on the next falling edge, so an access posted at the edge found
 // here starts at the following rising edge, which lies in the given bin.
@@ -664,6 +667,34 @@ task automatic check_staging(input int slot, input string what);
     staging_model[slot] = value & mask;
     staging_uncertain[slot] = 0;
   end
+endtask
+
+// After a commit that a reset may have cut short, the active set must be one that a
+// commit in the history can have left, as a whole. Where more than one could, the bench
+// takes the one read.
+task automatic check_active_set(input string what);
+  config_t value;
+  int list [$];
+  int match;
+  string candidates;
+  for (int slot = 0; slot < 6; slot++) begin
+    register_read(slot_address(slot) + 8'h10, value[slot]);
+    value[slot] &= slot_mask(slot);
+  end
+  possible_events($realtime, list);
+  match = -1;
+  candidates = "";
+  foreach (list[k]) begin
+    config_t candidate;
+    candidate = event_config(list[k]);
+    for (int slot = 0; slot < 6; slot++) candidate[slot] &= slot_mask(slot);
+    if (match < 0 && same_config(value, candidate)) match = list[k];
+    candidates = {candidates, $sformatf(" %08h/%08h", candidate[0], candidate[4])};
+  end
+  if (match < 0)
+    fail($sformatf("%s: the active set reads TAPS0_LO/CONTROL %08h/%08h, which no commit left (possible:%s)", what,
+                   value[0], value[4], candidates));
+  else if (list.size() > 1) void'(add_event(event_config(match), $realtime, $realtime));
 endtask
 
 function automatic void judge_bins(input string what, input int hits [PHASE_BINS]);
@@ -746,6 +777,72 @@ task automatic test_phases();
     check_staging(slot, what);
   end
 
+  // Commits at minimum reset length
+  // Every point stages a new value in each of the six registers and commits them, with a
+  // reset placed as above or, at every eleventh point, in the clk cycle between the core's
+  // access and the copy. A reset counts as a copy hit when it falls in that cycle.
+  begin
+    config_t first;
+    realtime unused;
+    for (int kind = 0; kind < 3; kind++) begin
+      copy_hits[kind] = 0;
+      for (int b = 0; b < PHASE_BINS; b++) commit_bins[kind][b] = 0;
+      for (int cycle = 0; cycle <= ACCESS_CYCLES; cycle++) commit_cycles[kind][cycle] = 0;
+    end
+    for (int slot = 0; slot < 6; slot++) first[slot] = stored_value(slot, random32());
+    commit_config(first, unused);
+  end
+  for (int n = 0; n < 3 * 4 * PHASE_BINS; n++) begin
+    int point, kind, bin, cycle;
+    logic [31:0] read_data;
+    access_status_t status;
+    string what, place, request;
+    config_t active;
+    point = n / 3;
+    kind = n % 3;
+    cycle = point % (ACCESS_CYCLES + 1);
+    void'(active_known(active));
+    for (int slot = 0; slot < 6; slot++) begin
+      logic [31:0] data;
+      data = random32();
+      if (stored_value(slot, data) === staging_model[slot] || stored_value(slot, data) === active[slot]) data = ~data;
+      register_write(slot_address(slot), data);
+    end
+    abandon_on_reset = (point / 4) % 2;
+    wait_for_phase(point % PHASE_BINS);
+    fork
+      register_access(1'b1, ADDR_COMMIT, 32'h1 | (random32() & 32'hFFFF_FFFE), read_data, status);
+      begin
+        realtime core_edge;
+        @(request_edge);
+        bin = request_edge_bin;
+        if (cycle == ACCESS_CYCLES) begin
+          repeat (3) @(posedge clk);
+          #(0.1 * random_range(5, 75));
+        end else begin
+          repeat (cycle) @(posedge reg_clk);
+          #(0.1 * random_range(5, 195));
+        end
+        core_edge = rise_after(1'b0, request_edge_time, 3);
+        if (core_edge >= 0.0 && $realtime - core_edge < period_ns) copy_hits[kind]++;
+        case (kind)
+          0: register_reset_pulse(MIN_RESET_NS);
+          1: core_reset_pulse(MIN_RESET_NS);
+          default: both_reset_pulse(MIN_RESET_NS);
+        endcase
+        if (kind != 0) fork check_ready_after_release(1'b1); join_none
+      end
+    join
+    abandon_on_reset = 0;
+    commit_bins[kind][bin]++;
+    commit_cycles[kind][cycle]++;
+    place = (cycle == ACCESS_CYCLES) ? "the copy cycle" : $sformatf("cycle %0d", cycle);
+    request = (status == ACCESS_ABANDONED) ? "dropped" : "held";
+    what = $sformatf("%s in %s of a commit in phase bin %0d, request %s", kind_name[kind], place, bin, request);
+    check_active_set(what);
+    for (int slot = 0; slot < 6; slot++) check_staging(slot, what);
+  end
+
   // Decoding after the sweep
   load_case({case_root, "/resets"});
   all_records(list);
@@ -767,5 +864,16 @@ task automatic test_phases();
     counts = "";
     for (int cycle = 0; cycle < ACCESS_CYCLES; cycle++) counts = {counts, $sformatf(" %0d", reset_cycles[kind][cycle])};
     $display("%s by reg_clk cycle of the access:%s", kind_plural[kind], counts);
+  end
+  for (int kind = 0; kind < 3; kind++) begin
+    string counts;
+    judge_bins({kind_plural[kind], " in a commit"}, commit_bins[kind]);
+    counts = "";
+    for (int cycle = 0; cycle < ACCESS_CYCLES; cycle++) counts = {counts, $sformatf(" %0d", commit_cycles[kind][cycle])};
+    $display("%s in a commit by reg_clk cycle:%s, %0d placed in the copy cycle, %0d copy hits", kind_plural[kind],
+             counts, commit_cycles[kind][ACCESS_CYCLES], copy_hits[kind]);
+    if (copy_hits[kind] < PHASE_HITS_MIN)
+      fail($sformatf("%s: %0d fall between a commit's access and its copy, expected at least %0d", kind_plural[kind],
+                     copy_hits[kind], PHASE_HITS_MIN));
   end
 endtask
