@@ -262,6 +262,30 @@ task automatic test_reset_core();
   drain(progress_limit);
   check_counters("after a core reset while decoding");
 
+  // Outer passes
+  // One burst alone, reset at minimum length in the middle of its first outer forward pass,
+  // then of its first outer backward pass. By the decode schedule each pass of M steps takes
+  // M + P cycles (P at most 16) after a start of under 100 cycles, so the inner passes end
+  // by 2N + 132 cycles after the burst and the outer ones take 512 + P each.
+  for (int pass = 0; pass < 2; pass++) begin
+    int b;
+    take_records(1, 1'b0, list);
+    run_records(list);
+    b = burst_count - 1;
+    while (!burst_ended[b]) @(posedge clk);
+    while (cycle_count < burst_end_cycle[b] + 2 * burst_symbols[b] + 332 + 528 * pass) @(posedge clk);
+    if (pending.size() == 0) fail("the burst has left before the reset in its outer pass");
+    take_port();
+    reset_offset();
+    core_reset_pulse(MIN_RESET_NS);
+    after_core_reset(4, 1'b0);
+    check_configuration("after a core reset in an outer pass");
+    give_port();
+    wait_segment();
+    drain(progress_limit);
+    check_counters("after a core reset in an outer pass");
+  end
+
   // Words waiting at the output
   ready_mode = READY_HELD_LOW;
   take_records(3, 1'b0, list);
