@@ -156,6 +156,16 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/route_pictures.tcl
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) openroad -exit -no_init -no_splash -threads $(THREADS) \
 	  -log $(FLOW_DIR)/route_pictures.log flow/route_pictures.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/route_pictures.log; exit 1; }
 
+# Picture of the units, SRAMs and worst paths, placed beside the documents
+PICTURE_DIR := $(BUILD)/pictures
+PYTHON_EXE ?= python3
+.PHONY: unit_picture
+unit_picture: $(FLOW_DIR)/final.def flow/unit_picture.tcl flow/unit_picture.py
+	@mkdir -p $(PICTURE_DIR)
+	PICTURE_DIR=$(PICTURE_DIR) openroad -exit -no_init -no_splash -threads $(THREADS) -log $(PICTURE_DIR)/unit_picture.log \
+	  flow/unit_picture.tcl > /dev/null 2>&1 || { tail -20 $(PICTURE_DIR)/unit_picture.log; exit 1; }
+	$(PYTHON_EXE) flow/unit_picture.py $(PICTURE_DIR)/units.txt doc/units.png
+
 # Project checks that sign-off does not make
 FLOW_LEFS := $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
 check_spares: $(FLOW_DIR)/final.def
