@@ -501,6 +501,17 @@ observation row's east half and ``llr_oi``, the outer SISO in front of the metri
 east half and ``llr_io``, and the decision register east of the rows, next to the
 output port on the east edge.
 
+The placer follows this plan for the filters, the outer SISOs and lanes 0 and 2, as the
+unit picture below shows (routed layout, each unit in its own colour, with the worst setup
+and hold paths). Two units sit elsewhere. Lane 1's inner SISO is placed at the east edge
+across bands 0 and 1, and the three decision registers and the output unit stand together
+in the east half of lane 1's band. Both still close timing with margin, and every spare
+group stays within reach of its lane's recursion (``make check_spares``), so the plan was
+not enforced by fences.
+
+.. image:: units.png
+   :width: 100%
+
 =============  ===========================  =========================================
 interface      edge                         ports
 =============  ===========================  =========================================
