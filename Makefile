@@ -313,3 +313,4 @@ clean:
 
 include verify.mk
 include tools/reset_xcheck.mk
+include eco/a1.mk

@@ -1,0 +1,600 @@
+# Respin A1 on A0's routed database: pin changes only, every cell stays where A0 placed it
+
+source flow/settings/floorplan.tcl
+source flow/settings/cts.tcl
+source flow/corners.tcl
+read_db $::env(A0_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out_dir $::env(A1_ECO_DIR)
+file mkdir $out_dir
+
+# A load further than this from its driver is fed through a spare buffer beside the driver.
+set buffer_reach 250.0
+
+set changed_nets {}
+set used_cells {}
+
+proc mark_changed {net} {
+  if {[lsearch -exact $::changed_nets $net] < 0} {
+    lappend ::changed_nets $net
+  }
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "a1: no instance $name"
+  }
+  return $inst
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc distance {first second} {
+  lassign $first x0 y0
+  lassign $second x1 y1
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Q net of a register, whatever reset and enable synthesis gave it
+# The kit's scan flop only resets, so a register that is set at reset holds its complement: its Q net is marked
+# inverted, and only function searches read it.
+proc q_net {name} {
+  foreach suffix {{} {$_DFF_PP0_} {$_DFFE_PP0P_} {$_DFFE_PP_} {$_DFF_P_} {$_DFF_PP1_} {$_DFFE_PP1P_}} {
+    set inst [$::block findInst $name$suffix]
+    if {$inst ne "NULL"} {
+      set net [[$inst findITerm Q] getNet]
+      set ::inverted($net) [string match {*PP1*} $suffix]
+      return $net
+    }
+  }
+  error "a1: no register $name"
+}
+
+proc plain_q_net {name} {
+  set net [q_net $name]
+  if {$::inverted($net)} {
+    error "a1: register $name holds its complement"
+  }
+  return $net
+}
+
+# Pin changes
+# Kept cells and nets carry dont_touch from the flow, which blocks connect; it is lifted for the change and set again.
+proc move_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old eq $net} return
+  set touched [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach other [list $old $net] {
+    if {$other ne "NULL"} {
+      $other setDoNotTouch 0
+      mark_changed $other
+    }
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  $inst setDoNotTouch $touched
+  if {[lsearch -exact $::used_cells $inst] < 0} {
+    lappend ::used_cells $inst
+  }
+}
+
+# Spare groups
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list $spare_tie_low $spare_tie_high]} continue
+  if {[regexp "^(${spare_prefix}.*)_(\\d+)_" [$inst getName] -> group index]} {
+    lappend spare_members($group) [list $index $inst]
+  }
+}
+
+# Spare outputs that A0's wires shut in
+# A0's router ran wires freely over the unconnected spare outputs. Where Metal2 wires or Via1 cuts of other nets lie on
+# every Metal2 track over such a pin, the router finds no access point to it with the other wires held, so that spare
+# is passed over. A track is taken where foreign shapes within 0.3 um of it span the pin's height.
+set bin_size 20.0
+set track_grid [$block findTrackGrid [[$block getTech] findLayer Metal2]]
+set track_x [$track_grid getGridX]
+set track_origin [lindex $track_x 0]
+set track_pitch [expr {[lindex $track_x 1] - $track_origin}]
+set clearance [expr {int(0.3 * $dbu)}]
+foreach group [array names spare_members] {
+  foreach member $spare_members($group) {
+    set inst [lindex $member 1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set box [$iterm getBBox]
+      set pin [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set pin_shapes($inst) {}
+      for {set x [expr {int([$box xMin] / $dbu / $bin_size)}]} {$x <= int([$box xMax] / $dbu / $bin_size)} {incr x} {
+        for {set y [expr {int([$box yMin] / $dbu / $bin_size)}]} {$y <= int([$box yMax] / $dbu / $bin_size)} {incr y} {
+          lappend pin_bins($x,$y) $pin
+        }
+      }
+    }
+  }
+}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal1"} continue
+    } elseif {[[$shape getTechLayer] getName] ne "Metal2"} {
+      continue
+    }
+    set bin "[expr {int([$shape xMin] / $dbu / $bin_size)}],[expr {int([$shape yMin] / $dbu / $bin_size)}]"
+    if {![info exists pin_bins($bin)]} continue
+    foreach pin $pin_bins($bin) {
+      lassign $pin inst x0 y0 x1 y1
+      if {[$shape xMin] < $x1 + $clearance && [$shape xMax] > $x0 - $clearance && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+        lappend pin_shapes($inst) [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]]
+      }
+    }
+  }
+}
+set shut_in [dict create]
+foreach group [array names spare_members] {
+  foreach member $spare_members($group) {
+    set inst [lindex $member 1]
+    if {![info exists pin_shapes($inst)]} continue
+    set box [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getBBox]
+    set free 0
+    set first [expr {int(ceil(double([$box xMin] - $track_origin) / $track_pitch))}]
+    for {set track $first} {$track_origin + $track * $track_pitch <= [$box xMax]} {incr track} {
+      set x [expr {$track_origin + $track * $track_pitch}]
+      set spans {}
+      foreach span $pin_shapes($inst) {
+        lassign $span left right bottom top
+        if {$left < $x + $clearance && $right > $x - $clearance} {
+          lappend spans [list [expr {$bottom - $clearance}] [expr {$top + $clearance}]]
+        }
+      }
+      set reach [$box yMin]
+      foreach span [lsort -integer -index 0 $spans] {
+        lassign $span bottom top
+        if {$bottom > $reach} break
+        set reach [expr {max($reach, $top)}]
+      }
+      if {$reach < [$box yMax]} {
+        set free 1
+      }
+    }
+    if {!$free} {
+      dict set shut_in $inst 1
+    }
+  }
+}
+puts "a1: [dict size $shut_in] spare outputs are shut in by A0's wires"
+
+proc group_members {group} {
+  lmap member [lsort -integer -index 0 $::spare_members($group)] {lindex $member 1}
+}
+
+proc group_centre {group} {
+  location [find_inst ${group}_high_tie]
+}
+
+proc is_free {group inst} {
+  if {[lsearch -exact $::used_cells $inst] >= 0 || [dict exists $::shut_in $inst]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+        && ![string match "${group}_low_*" [[$iterm getNet] getName]]
+        && [[$iterm getNet] getName] ne "${group}_high"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc take_spare {group master} {
+  foreach inst [group_members $group] {
+    if {[[$inst getMaster] getName] eq $master && [is_free $group $inst]} {
+      lappend ::used_cells $inst
+      return $inst
+    }
+  }
+  return NULL
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType SIGNAL
+  mark_changed $net
+  return $net
+}
+
+# Connects the inputs of a spare gate and gives its output a new net. An input named "high" or "low" goes to the
+# group's tie cells.
+proc wire_gate {group inst connections name} {
+  foreach {pin net} $connections {
+    if {$net eq "low"} {
+      set net [[$inst findITerm $pin] getNet]
+      if {![string match "${group}_low_*" [$net getName]]} {
+        error "a1: [$inst getName]/$pin is not tied low"
+      }
+      continue
+    }
+    if {$net eq "high"} {
+      move_pin $inst $pin [$::block findNet ${group}_high]
+    } else {
+      connect_load $net $inst $pin ${name}_[string tolower $pin]
+    }
+  }
+  set output [new_net $name]
+  set touched [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  $inst setDoNotTouch $touched
+  return $output
+}
+
+# Inverters from any spare that can serve as one, the plain ones first
+set inverters {
+  sg13g2_inv_1 {A @}
+  sg13g2_inv_4 {A @}
+  sg13g2_o21ai_1 {A1 @ A2 @ B1 high}
+  sg13g2_mux2_1 {S @ A0 high A1 low}
+  sg13g2_xor2_1 {A @ B high}
+  sg13g2_a21oi_1 {A1 @ A2 @ B1 low}
+  sg13g2_nand2_1 {A @ B @}
+  sg13g2_nor2_1 {A @ B @}
+}
+
+proc invert {group net name} {
+  foreach {master pins} $::inverters {
+    set inst [take_spare $group $master]
+    if {$inst ne "NULL"} {
+      return [wire_gate $group $inst [string map [list @ $net] $pins] $name]
+    }
+  }
+  error "a1: $group has no spare left to invert $name"
+}
+
+# The nearest spare group to a point that still has a free buffer
+proc spare_buffer {x y} {
+  set best {}
+  foreach group [array names ::spare_members] {
+    lappend best [list [distance [group_centre $group] [list $x $y]] $group]
+  }
+  foreach candidate [lsort -real -index 0 $best] {
+    set group [lindex $candidate 1]
+    foreach master {sg13g2_buf_2 sg13g2_buf_4} {
+      set inst [take_spare $group $master]
+      if {$inst ne "NULL"} {
+        return [list $group $inst]
+      }
+    }
+  }
+  error "a1: no spare buffer left"
+}
+
+# Connects a load pin to a net. A load out of reach of the driver gets a buffer from the spare group nearest the
+# driver, so that the long wire does not slow the paths that the net already has.
+proc connect_load {net inst pin name} {
+  set source [driver $net]
+  if {$source ne "NULL"} {
+    set from [location [$source getInst]]
+    if {[distance $from [location $inst]] > $::buffer_reach} {
+      set taps [expr {[info exists ::tap_nets($net)] ? $::tap_nets($net) : "NULL"}]
+      if {$taps eq "NULL"} {
+        lassign [spare_buffer {*}$from] group buffer
+        set taps [wire_gate $group $buffer [list A $net] ${name}_buffered]
+        set ::tap_nets($net) $taps
+        puts "a1: $name buffered by [$buffer getName]"
+      }
+      set net $taps
+    }
+  }
+  move_pin $inst $pin $net
+}
+
+# Nets of existing logic, found by function
+# A net qualifies when its driving cone ends on the given source nets only, and its value on random source values
+# equals the wanted function or its complement. The equivalence check proves the final choice.
+array set liberty_function {}
+
+proc function_of {inst} {
+  set master [[$inst getMaster] getName]
+  if {![info exists ::liberty_function($master)]} {
+    set template {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
+        set port [lindex [get_lib_pins $master/[$mterm getName]] 0]
+        set template [string map {* & + |} [get_property $port function]]
+      }
+    }
+    set ::liberty_function($master) $template
+  }
+  return $::liberty_function($master)
+}
+
+proc net_value {net} {
+  if {[info exists ::known($net)]} {
+    return $::known($net)
+  }
+  set source [driver $net]
+  set inst [$source getInst]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] [net_value [$iterm getNet]]
+    }
+  }
+  set pins [lsort -stride 2 -index 0 -decreasing $pins]
+  set ::known($net) [expr [string map $pins [function_of $inst]]]
+}
+
+proc cone_nets {sources depth} {
+  set inside [dict create]
+  foreach net $sources {
+    dict set inside $net 1
+  }
+  set frontier $sources
+  set found {}
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        set output [output_net $inst]
+        if {$output eq "NULL" || [dict exists $inside $output] || [function_of $inst] eq ""} continue
+        set closed 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && ![dict exists $inside [$input getNet]]} {
+            set closed 0
+          }
+        }
+        if {$closed} {
+          dict set inside $output 1
+          lappend next $output
+          lappend found $output
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Returns {net polarity}, polarity 1 where the net equals the function and 0 where it is the complement. Among the
+# nets that qualify, the one whose driver lies nearest to the point is taken.
+proc find_function {what sources function point} {
+  set candidates [cone_nets [dict values $sources] 16]
+  foreach net $candidates {
+    set agree($net) {}
+  }
+  expr {srand(1)}
+  for {set vector 0} {$vector < 64} {incr vector} {
+    array unset ::known
+    set values [dict create]
+    dict for {name net} $sources {
+      set bit [expr {int(rand() * 2)}]
+      dict set values $name $bit
+      set ::known($net) [expr {$bit ^ $::inverted($net)}]
+    }
+    set wanted [dict with values {expr $function}]
+    foreach net [array names agree] {
+      set match [expr {[net_value $net] == $wanted}]
+      if {$agree($net) eq ""} {
+        set agree($net) $match
+      } elseif {$agree($net) != $match} {
+        unset agree($net)
+      }
+    }
+  }
+  set best {}
+  foreach net [array names agree] {
+    lappend best [list [distance [location [[driver $net] getInst]] $point] $net $agree($net)]
+  }
+  if {[llength $best] == 0} {
+    error "a1: no net computes $what"
+  }
+  lassign [lindex [lsort -real -index 0 $best] 0] gap net polarity
+  puts [format "a1: %s is %s%s (%d nets qualify)" $what [expr {$polarity ? "" : "not "}] [$net getName] [llength $best]]
+  list $net $polarity
+}
+
+# A found net in the polarity wanted, through a spare inverter where it has the other one
+proc polarity {group found wanted name} {
+  lassign $found net polarity
+  if {$polarity == $wanted} {
+    return $net
+  }
+  invert $group $net $name
+}
+
+# Change 1: start offset of the inner forward pass
+# Slot (s, v) of the recursion register holds forward state (s + label, v). The start vector enters with the label of
+# step 0, which is 0 for either start parity, so the start state's own slot takes forward_start.
+set start_state $::env(A1_START_STATE)
+if {$start_state < 0 || $start_state > 7} {
+  error "a1: start state $start_state is not 0 to 7"
+}
+set slot $start_state
+puts "a1: start state $start_state, offset slot $slot"
+
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set inner "gen_lane\[$lane\].u_lane.u_inner"
+  set tie_net [[[find_inst $inner.u_offset_tie] findITerm L_LO] getNet]
+  set offset [find_inst $inner.u_offset_bit_s$slot]
+  if {[[$offset findITerm B1] getNet] ne $tie_net} {
+    error "a1: [$offset getName]/B1 is not on the offset tie"
+  }
+  set start [$block findNet $inner.forward_start]
+  connect_load $start $offset B1 a1_lane${lane}_forward_start
+  puts "a1: lane $lane [$offset getName]/B1 moved from [$tie_net getName] to [[[$offset findITerm B1] getNet] getName]"
+}
+
+# Change 2: decision-changed flag in the spare group beside each decision register
+#   flag <= (flag and not first_shift) or (leaving xor entering and final_shift and I > 1)
+# The flag keeps its tie-high reset, as in the RTL. first_shift is final_shift while the lane's seen register is low.
+# That register, which A0's synthesis left out since nothing read it, is the group's second spare flop: set by
+# final_shift, cleared by burst_complete and reset with the lane. With final_shift true the entering bit is the
+# decision bit itself, so the xor reads dec_bit.
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set lane_path "gen_lane\[$lane\].u_lane"
+  set control $lane_path.u_lane_ctrl
+  set group ${spare_prefix}decision_lane$lane
+  set centre [group_centre $group]
+  set prefix a1_lane${lane}
+
+  # Sources
+  set iteration {}
+  set configuration {}
+  for {set bit 0} {$bit < 4} {incr bit} {
+    dict set iteration i$bit [q_net $control.iteration\[$bit\]]
+    for {set buffer 0} {$buffer < 2} {incr buffer} {
+      dict set configuration c${buffer}_$bit [q_net $control.buffer_cfg\[$buffer\]\[[expr {150 + $bit}]\]]
+    }
+  }
+  dict set configuration b [q_net $control.decode_buffer]
+  set pass [dict create p0 [q_net $control.pass\[0\]] p1 [q_net $control.pass\[1\]]]
+  set done [dict create w [q_net $control.waiting] inner [q_net $lane_path.u_inner.pass_done] \
+    outer [q_net $lane_path.u_outer.pass_done]]
+  set decoding [plain_q_net $control.decoding]
+  set valid [plain_q_net $lane_path.u_outer.dec_valid]
+  set decision [plain_q_net $lane_path.u_outer.dec_bit]
+  set leaving [plain_q_net $lane_path.u_decision_reg.decisions\[0\]]
+
+  set count {($b ? $c1_%d : $c0_%d)}
+  set final_iteration [format {($i3 << 3 | $i2 << 2 | $i1 << 1 | $i0) == (%s << 3 | %s << 2 | %s << 1 | %s)} \
+    [format $count 3 3] [format $count 2 2] [format $count 1 1] [format $count 0 0]]
+  set found_final [find_function "lane $lane final_iteration" [dict merge $iteration $configuration] $final_iteration $centre]
+  set found_pass [find_function "lane $lane pass == OuterBackward" $pass {$p0 & $p1} $centre]
+  set found_complete [find_function "lane $lane burst_complete" [dict merge $iteration $configuration $pass $done] \
+    "\$w & (\$p1 ? \$outer : \$inner) & \$p0 & \$p1 & $final_iteration" $centre]
+  for {set bit 1} {$bit < 4} {incr bit} {
+    set found_count($bit) [find_function "lane $lane iteration_count\[$bit\]" $configuration [format $count $bit $bit] $centre]
+  }
+
+  # Spare cells
+  set flag [find_inst ${group}_0_sdfrbpq_1]
+  set seen [find_inst ${group}_1_sdfrbpq_1]
+  lappend used_cells $flag $seen
+  foreach {name master} {
+    pass_final sg13g2_nor2_1 shift_final sg13g2_nor2_1 seen_hold sg13g2_nor2_1 seen_next sg13g2_nor2_1
+    valid_decoding sg13g2_nand2_1 keep sg13g2_nand2_1 changed_shift sg13g2_nand2_1
+    changed sg13g2_xor2_1 count_low sg13g2_a21o_1 flag_next sg13g2_a21o_1 changed_count sg13g2_a21oi_1
+  } {
+    set cell($name) [take_spare $group $master]
+    if {$cell($name) eq "NULL"} {
+      error "a1: $group has no free $master for $name"
+    }
+  }
+
+  # Inputs in the polarity that the gates want
+  set not_final [polarity $group $found_final 0 ${prefix}_not_final_iteration]
+  set not_pass [polarity $group $found_pass 0 ${prefix}_not_outer_backward]
+  set complete [polarity $group $found_complete 1 ${prefix}_burst_complete]
+  for {set bit 1} {$bit < 4} {incr bit} {
+    set not_count($bit) [polarity $group $found_count($bit) 0 ${prefix}_not_iteration_count_$bit]
+  }
+  set flag_net [[$flag findITerm Q] getNet]
+  set seen_net [[$seen findITerm Q] getNet]
+
+  # Final shift
+  set pass_final [wire_gate $group $cell(pass_final) [list A $not_final B $not_pass] ${prefix}_final_pass]
+  set not_pass_final [invert $group $pass_final ${prefix}_not_final_pass]
+  set valid_decoding [wire_gate $group $cell(valid_decoding) [list A $decoding B $valid] ${prefix}_not_valid_decoding]
+  set shift [wire_gate $group $cell(shift_final) [list A $not_pass_final B $valid_decoding] ${prefix}_final_shift]
+
+  # Seen flop
+  set seen_hold [wire_gate $group $cell(seen_hold) [list A $shift B $seen_net] ${prefix}_not_seen_hold]
+  set seen_next [wire_gate $group $cell(seen_next) [list A $complete B $seen_hold] ${prefix}_seen_next]
+
+  # Flag
+  set not_seen [invert $group $seen_net ${prefix}_not_seen]
+  set keep [wire_gate $group $cell(keep) [list A $shift B $not_seen] ${prefix}_not_first_shift]
+  set changed [wire_gate $group $cell(changed) [list A $leaving B $decision] ${prefix}_changed]
+  set count_low [wire_gate $group $cell(count_low) [list A1 $not_count(1) A2 $not_count(2) B1 low] ${prefix}_count_low]
+  set changed_shift [wire_gate $group $cell(changed_shift) [list A $changed B $shift] ${prefix}_not_changed_shift]
+  set set_flag [wire_gate $group $cell(changed_count) [list A1 $count_low A2 $not_count(3) B1 $changed_shift] \
+    ${prefix}_set_flag]
+  set flag_next [wire_gate $group $cell(flag_next) [list A1 $flag_net A2 $keep B1 $set_flag] ${prefix}_flag_next]
+
+  # Flops: data, and for the seen register the lane reset of the nearest reset flop of the lane
+  move_pin $flag D $flag_next
+  move_pin $seen D $seen_next
+  set changed_tie [find_inst $lane_path.u_changed_tie]
+  set lane_prefix [string range [$changed_tie getName] 0 end-[string length u_changed_tie]]
+  set reset_flop {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first $lane_prefix $name] != 0 || ![string match {*$_DFF*_PP0*} $name]} continue
+    set reset_net [[$inst findITerm RESET_B] getNet]
+    if {$reset_net eq "NULL" || [string match "*tie*" [[[driver $reset_net] getInst] getName]]} continue
+    lappend reset_flop [list [distance [location $inst] $centre] $reset_net]
+  }
+  set reset_net [lindex [lsort -real -index 0 $reset_flop] 0 1]
+  connect_load $reset_net $seen RESET_B ${prefix}_reset
+
+  # The descriptor's flag register reads the spare flag instead of the tie-low
+  set tie_net [[$changed_tie findITerm L_LO] getNet]
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      connect_load $flag_net [$iterm getInst] [[$iterm getMTerm] getName] ${prefix}_flag
+      puts "a1: lane $lane [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$tie_net getName] to\
+        [[$iterm getNet] getName]"
+    }
+  }
+}
+
+# Wires of the changed nets give way to the route of the new connections.
+set names {}
+foreach net $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend names [$net getName]
+}
+set list_file [open $out_dir/changed_nets.txt w]
+puts $list_file [join [lsort $names] \n]
+close $list_file
+set cell_file [open $out_dir/changed_cells.txt w]
+foreach inst [lsort -unique $used_cells] {
+  puts $cell_file "[$inst getName] [[$inst getMaster] getName]"
+}
+close $cell_file
+puts "a1: [llength $changed_nets] nets changed, [llength [lsort -unique $used_cells]] cells rewired"
+
+write_db $out_dir/a1_patched.odb
+write_def $out_dir/a1_patched.def
