@@ -55,3 +55,19 @@ equivalence_routed: $(FLOW_DIR)/final.v
 	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e 's|@THREADS@|$(THREADS)|' -e '/^hints:/d' \
 	  tools/eqcheck.yaml.in > $(ROUTED_EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(ROUTED_EQUIVALENCE_DIR)) && eqcheck --config job.yaml
+
+# Equivalence of A1's routed netlist with the A1 RTL, as for A0, on a copy of the RTL wired for the same start state
+A1_EQUIVALENCE_DIR = $(A1_ECO_DIR)/equivalence_state$(A1_START_STATE)
+A1_EQUIVALENCE_RTL = $(patsubst rtl/%,$(A1_EQUIVALENCE_DIR)/design/rtl/%,$(RTL_FILES))
+
+.PHONY: equivalence_routed_a1
+equivalence_routed_a1: a1
+	rm -rf $(A1_EQUIVALENCE_DIR)
+	mkdir -p $(A1_EQUIVALENCE_DIR)/inputs
+	$(call a1_rtl_copy,$(A1_EQUIVALENCE_DIR)/design,$(A1_START_STATE))
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --threads $(A1_THREADS) --remove-port scan_out \
+	  -o $(A1_EQUIVALENCE_DIR)/inputs/ref.v $(A1_EQUIVALENCE_RTL) > $(A1_EQUIVALENCE_DIR)/ref.log 2>&1
+	python3 scripts/strip_ports.py --port scan_out $(A1_LAYOUT_DIR)/final.v > $(A1_EQUIVALENCE_DIR)/inputs/net.v
+	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e 's|@THREADS@|$(A1_THREADS)|' -e '/^hints:/d' \
+	  tools/eqcheck.yaml.in > $(A1_EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(A1_EQUIVALENCE_DIR)) && eqcheck --config job.yaml
