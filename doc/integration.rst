@@ -1,0 +1,361 @@
+cpm_rx integration notes
+========================
+
+``cpm_rx`` is a flat hard block in IHP SG13G2: the CPM turbo receiver with three decoding
+lanes, 15 SRAM macros and about 115,000 cells, running its core at 125 MHz (``clk``) and
+its register port at 50 MHz (``reg_clk``). Two revisions ship. A0 is the signed-off layout.
+A1 is a metal-only respin of A0 that changes two small pieces of logic inside the lanes. It
+has the same outline, pins, cells, clock tree and scan chains.
+
+Every figure here was measured on the layouts themselves. A0 is the layout that the flow
+builds at commit eb069c6. No input of the flow has changed since then, up to commit 5bf3c87,
+at which these notes were written. A1 is the layout that ``make a1 a1_gds`` builds from A0
+at commit 5bf3c87 (run record r09). Each section names the run or script that gave its
+figures.
+
+Outline
+-------
+
+The die is 2,964.96 by 1,984.50 um, with its origin at the lower left corner. The core is
+inset by 11.52 um on the west and east and by 11.34 um on the south and north. Signals are
+routed on Metal1 to Metal5, and the block's power grid uses Metal5 and TopMetal1. Nothing is
+drawn on TopMetal2, which belongs to the chip.
+
+Pins
+----
+
+Every signal pin is a shape 0.2 um wide that reaches 0.72 um into the die from its edge.
+Pins are on Metal3 on the west and east edges, 0.84 um apart, and on Metal2 on the south and
+north edges, 0.96 um apart. The tables give each pin's centre along its edge, measured from
+the die's lower left corner. They were written by ``scripts/pin_table.py`` from A0's DEF,
+and the script prints the same tables for A1's DEF.
+
+Samples, west edge (26 pins):
+
+==========  ======  ======  ==================
+port        dir     layer   y (um)
+==========  ======  ======  ==================
+rst_n       input   Metal3  665.70
+clk         input   Metal3  666.54
+smp_sob     input   Metal3  901.74
+smp_valid   input   Metal3  905.10
+smp_eob     input   Metal3  905.94
+smp_ready   output  Metal3  914.34
+smp_i[9:0]  input   Metal3  924.42 to 1,058.82
+smp_q[9:0]  input   Metal3  937.02 to 1,066.38
+==========  ======  ======  ==================
+
+Decoded output, east edge (59 pins):
+
+==============  ======  ======  ====================
+port            dir     layer   y (um)
+==============  ======  ======  ====================
+dec_desc[23:0]  output  Metal3  1,032.78 to 1,084.86
+dec_data[31:0]  output  Metal3  1,045.38 to 1,116.78
+dec_valid       output  Metal3  1,051.26
+dec_ready       input   Metal3  1,053.78
+dec_last        output  Metal3  1,054.62
+==============  ======  ======  ====================
+
+Register port, south edge (77 pins):
+
+===============  ======  ======  ================
+port             dir     layer   x (um)
+===============  ======  ======  ================
+reg_wdata[31:0]  input   Metal2  54.24 to 190.56
+reg_rdata[31:0]  output  Metal2  99.36 to 195.36
+reg_clk          input   Metal2  137.76
+reg_addr[7:0]    input   Metal2  142.56 to 156.00
+reg_we           input   Metal2  146.40
+reg_req          input   Metal2  167.52
+reg_rst_n        input   Metal2  170.40
+reg_ack          output  Metal2  173.28
+===============  ======  ======  ================
+
+Test, north edge (34 pins):
+
+================  ======  ======  ====================
+port              dir     layer   x (um)
+================  ======  ======  ====================
+scan_en           input   Metal2  1,921.44
+test_mode         input   Metal2  1,922.40
+scan_in[15,9:1]   input   Metal2  1,923.36 to 1,932.00
+scan_out[15:0]    output  Metal2  2,418.72 to 2,437.92
+scan_in[14:10,0]  input   Metal2  2,946.72 to 2,951.52
+================  ======  ======  ====================
+
+The buses of one interface are interleaved along the edge, so a range gives the first and
+last bit's place, not a block of consecutive pins. Note that ``clk`` and ``rst_n`` sit about
+240 um south of the sample bus.
+
+Supply
+------
+
+``VDD`` and ``VSS`` each have one pin of 48 TopMetal1 shapes, all 2.2 um wide and running
+north to south. Of these, 39 are straps over the full core height (y = 11.1 to 1,973.8 um)
+at a pitch of 75.6 um, the ``VDD`` straps from x = 62.92 to 2,935.72 um and each ``VSS``
+strap 37.8 um west of a ``VDD`` strap (x = 25.12 to 2,897.92 um). The other nine of each net
+are shorter pieces in three columns, at x = 1,109.54, 1,127.78 and 1,941.74 um for ``VDD``
+and 4.56 um further east for ``VSS``. The chip's TopMetal2 straps should cross the block
+west to east and drop vias onto every full strap of both nets. The specification ("Power
+grid") shows that a strap fed only at its north and south ends would still stay within the
+block's share.
+
+The 3% static drop allowed per rail (36 mV at 1.2 V) is shared between the chip's grid down
+to the TopMetal1 pins and the block's own grid below them, because the two drops add.
+
+====  ======================  ======================  ===========================
+rail  chip, down to the pins  block, below the pins   measured in the block
+====  ======================  ======================  ===========================
+VDD   2%, 24 mV               1%, 12 mV               1.28 mV (0.11%)
+VSS   2%, 24 mV               1%, 12 mV               1.92 mV (0.16%)
+====  ======================  ======================  ===========================
+
+The measured drops come from sign-off's static analysis on the sustained workload, with
+the supplies fed over the block's TopMetal1 pins, in runs r05 and r07. The block drew
+190.8 mW at the typical corner there, about 159 mA a rail. Those runs read the layout of
+commit abe9112. The grid has not changed since, but the analysis has not been repeated on
+the eb069c6 layout or on A1.
+
+Clocks
+------
+
+``clk`` reaches 17,288 flops and the 21 clock pins of the SRAMs through the block's own
+tree. Each lane's flops and SRAMs sit behind that lane's clock gate. ``reg_clk`` reaches
+the 79 flops of the register port shell. The table gives the insertion delay from the
+block's clock pin in mode ``func``, taken midway between the early and late arrival of the
+5% OCV derates. It was measured with ``scripts/clock_latency.tcl``, which reads each
+layout's DEF and one corner's SPEF in a session of its own (slow 1.08 V 125 C, typical
+1.2 V 25 C, fast 1.32 V -40 C). For A0 the means agree within 1 ps with sign-off's timing
+checks of the same layout.
+
+=========  ==================  ======  =====================  =====================
+clock      sinks               corner  A0 mean, spread (ns)   A1 mean, spread (ns)
+=========  ==================  ======  =====================  =====================
+clk        17,288 flops        slow    2.015, 1.890 to 2.095  2.029, 1.895 to 2.142
+clk        17,288 flops        typ     1.293, 1.195 to 1.367  1.303, 1.198 to 1.394
+clk        17,288 flops        fast    0.881, 0.801 to 0.947  0.887, 0.803 to 0.959
+clk        21 SRAM clock pins  slow    1.949, 1.869 to 1.994  1.966, 1.874 to 2.029
+clk        21 SRAM clock pins  typ     1.255, 1.185 to 1.302  1.266, 1.188 to 1.327
+clk        21 SRAM clock pins  fast    0.858, 0.799 to 0.897  0.866, 0.801 to 0.918
+reg_clk    79 flops            slow    0.360, 0.356 to 0.363  as A0
+reg_clk    79 flops            typ     0.228, 0.224 to 0.231  as A0
+reg_clk    79 flops            fast    0.152, 0.148 to 0.155  as A0
+=========  ==================  ======  =====================  =====================
+
+The SRAM clock pins are reached earlier than the flops on purpose, because the SRAMs'
+inputs have negative setup time (specification, "SRAM read timing"). A1 has the same tree,
+but its new wires add coupling capacitance to some clock nets, which moves the ``clk``
+figures by up to 47 ps.
+
+The port registers are the flops that capture from a data input or launch into a data
+output of the sample, output and register interfaces. Their clock arrival, against the mean
+arrival of all flops of their clock, is what the port budgets rest on.
+
+=========  =========================  ======  ===============  ========  ========
+clock      port registers             corner  A0 spread (ns)   A0 worst  A1 worst
+=========  =========================  ======  ===============  ========  ========
+clk        24 sample, 117 output      slow    1.987 to 2.065   50 ps     44 ps
+clk        24 sample, 117 output      typ     1.265 to 1.311   28 ps     32 ps
+clk        24 sample, 117 output      fast    0.855 to 0.892   26 ps     29 ps
+reg_clk    75 register port           slow    0.356 to 0.363   3 ps      3 ps
+reg_clk    75 register port           typ     0.224 to 0.231   4 ps      4 ps
+reg_clk    75 register port           fast    0.148 to 0.155   4 ps      4 ps
+=========  =========================  ======  ===============  ========  ========
+
+"Worst" is the largest distance of a port register from the mean. The limit is 300 ps.
+``make check_clocks`` reports other figures (a mean of 1.884 ns and port registers within
+71 ps at the slow corner, 0.831 ns and 18 ps at the fast one), because it extracts the
+layout again in one session with both corners loaded instead of reading the SPEF files
+that sign-off and the views use.
+
+For the chip's clock tree, each clock pin of the block is a sink that must be reached
+earlier than the chip's own flops by the block's mean insertion delay, so that the chip's
+flops at the three interfaces are clocked together with the block's port registers. The
+two clocks are asynchronous, and the register handshake crosses between them through
+synchronizers, so ``clk`` and ``reg_clk`` need not be balanced against each other. The
+Liberty views already contain the insertion delay in every arc (``clk`` to ``smp_ready`` is
+2.85 ns at the slow corner with the sharpest clock edge and the smallest load, of which
+2.0 ns is the tree). The port delays of the SDC views count from the mean arrival at the
+block's registers.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through two-flop
+synchronizers. Each must be held low for at least 80 ns (four ``reg_clk`` periods) with
+both clocks running, which covers the synchronizers, the return to idle of the register
+handshake on the other side and every pipeline stage (interface description, "Resets").
+
+===========  ===============================  ============================================
+reset        clears                           first transfer after the release
+===========  ===============================  ============================================
+rst_n        the core (lanes, dispatcher,     ``smp_ready`` rises at the third ``clk``
+             output, registers) and the       edge after ``rst_n`` rises
+             register port shell
+reg_rst_n    the register port shell          a held ``reg_req`` is taken at the third
+                                              ``reg_clk`` edge after the later of the two
+                                              resets rises
+===========  ===============================  ============================================
+
+A core reset alone loses every sample, burst and word in flight, starts the sequence
+numbers and counters again at 0 and returns every register to its reset value. Because it
+also resets the shell, a register access in flight is dropped and repeated once after the
+reset if the host still holds ``reg_req``. A register port reset alone only returns the
+shell to idle and lowers ``reg_ack``, and an access in flight is then either performed with
+its own address and data or not at all. Samples and words are not affected.
+
+Scan
+----
+
+Every flop is a scan flop, on one of 16 chains stitched by placement. Chains 0 to 14 shift
+on ``clk`` and chain 15 on ``reg_clk``, so no chain mixes the two clocks. Chain ``k`` runs
+from ``scan_in[k]`` to ``scan_out[k]``, and every chain is true (not inverted). The lengths
+below were traced from A0's routed netlist with the chain tracer of the scan shift check
+(``make scan_shift``), and A1's netlist gives the same chains. The count includes the two
+spare flops of every spare-cell group (282 in all), which are on the chains already.
+
+=====  =======  ======  ======
+chain  clock    flops   spare
+=====  =======  ======  ======
+0      clk      1,149   16
+1      clk      1,172   38
+2      clk      1,156   22
+3      clk      1,149   16
+4      clk      1,152   18
+5      clk      1,138   4
+6      clk      1,168   34
+7      clk      1,137   4
+8      clk      1,156   22
+9      clk      1,150   16
+10     clk      1,146   12
+11     clk      1,147   14
+12     clk      1,162   28
+13     clk      1,144   10
+14     clk      1,162   28
+15     reg_clk  79      0
+all             17,367  282
+=====  =======  ======  ======
+
+In shift mode ``scan_en`` and ``test_mode`` are both high and both clocks run at 25 MHz
+(40 ns). ``scan_en`` selects the scan input of every flop, opens the lanes' clock gates and
+enables the scan outputs, which are held low while it is low. ``test_mode`` bypasses the
+reset synchronizers, so that ``rst_n`` and ``reg_rst_n`` clear the flops directly and scan
+controls every reset. With the longest chain at 1,172 flops, one load and unload takes
+1,172 shift cycles, 46.9 us. The shift SDC view gives the scan ports half a period (20 ns)
+each way from the mean clock arrival. In functional operation both controls must be held
+low. Only the modes ``func`` and ``shift`` are timed, so capture with ``scan_en`` low and
+``test_mode`` high is not a mode of its own in the views.
+
+Respin A1
+---------
+
+A1 changes nothing at the pins, and the register map is unchanged. Its pin tables, written
+from A1's DEF, equal A0's. Sign-off's frozen check passes for the cells, their places, the
+layers below Metal1, the pins and their order, the outline, the clock tree and the ports
+(run record r09). Note that the ID register reads the same in both revisions, so software
+cannot tell them apart by a register.
+
+Two things change inside the lanes (specification, "Add-compare-select" and "Decision
+register and the decision-changed flag"):
+
+- Descriptor bit 17, reserved and 0 in A0, becomes the decision-changed flag. It is 1 when
+  at least one decision of the burst's final iteration differs from the previous
+  iteration's decision for the same bit, and always 0 for a burst decoded with one
+  iteration. It is sampled once a burst, so it is the same on every word of the burst.
+- The inner forward recursion of every lane starts with an offset of 32 on inner state 0
+  instead of from equal metrics. The state is fixed by the metal (the offset cell of slot 0
+  takes the start flag), and no register sets it. The start parity in ``CONTROL`` still
+  picks the phase class, as in A0. Decoded words can therefore differ from A0's for the
+  same input.
+
+The flow's timing of A1 is +0.635 ns setup at the slow corner and +0.093 ns hold at the
+fast corner (run record r09). Sign-off timing, power, IR drop, DRC and LVS had not been run
+on A1 when these notes were written.
+
+Spare cells after A1
+~~~~~~~~~~~~~~~~~~~~
+
+A0 has 141 spare groups of 25 cells each, 3,525 cells in all. Each group holds 2
+``sdfrbpq_1`` scan flops on the lane's gated clock and chain, 4 ``nand2_1``, 4 ``nor2_1``,
+2 ``a21oi_1``, 2 ``o21ai_1``, 2 ``a21o_1``, 2 ``xor2_1``, 1 ``mux2_1``, 2 ``inv_1``,
+1 ``inv_4``, 2 ``buf_2`` and 1 ``buf_4`` (all ``sg13g2_``), with tied inputs. A1 uses 86 of
+them, which leaves 3,439. The places below are group centres. The counts were taken from
+A1's DEF (a spare counts as free while all its inputs are on its group's tie cells), and
+they agree with the ECO's own list of the cells it rewired.
+
+=======================  =================  ==================================================
+group                    centre x, y (um)   left after A1
+=======================  =================  ==================================================
+spare_acs_lane0          1,904, 1,726       all 25
+spare_acs_lane1          2,697, 1,210       all 25
+spare_acs_lane2          1,984, 429         all 25
+spare_decision_lane0     2,046, 1,189       7: nand2, a21oi, o21ai, xor2, mux2, buf_2, buf_4
+spare_decision_lane1     2,347, 1,257       7: nand2, a21oi, o21ai, xor2, mux2, buf_2, buf_4
+spare_decision_lane2     2,223, 987         8: as lane 0, and one inv_1
+spare_grid_25            1,074, 427         22, no buffer left
+spare_grid_26            1,237, 421         22, no buffer left
+spare_grid_40            2,215, 592         22, no buffer left
+spare_grid_56            1,231, 917         22, no buffer left
+spare_grid_70            1,069, 1,081       22, no buffer left
+spare_grid_71            1,233, 1,081       22, no buffer left
+spare_grid_72            1,400, 1,077       22, no buffer left
+spare_grid_73            1,563, 1,081       23, the buf_4 is the only buffer left
+spare_grid_28            1,561, 423         24, one buf_2 and the buf_4 left
+spare_grid_59            1,727, 915         24, one buf_2 and the buf_4 left
+spare_grid_75            1,889, 1,075       24, one buf_2 and the buf_4 left
+spare_grid_77            2,218, 1,079       24, one buf_2 and the buf_4 left
+spare_grid_78            2,380, 1,079       24, one buf_2 and the buf_4 left
+spare_grid_101           1,237, 1,572       24, one buf_2 and the buf_4 left
+spare_grid_102           1,394, 1,571       24, one buf_2 and the buf_4 left
+spare_grid_104           1,726, 1,565       24, one buf_2 and the buf_4 left
+spare_grid_105           1,888, 1,571       24, one buf_2 and the buf_4 left
+spare_grid_117           1,400, 1,731       24, one buf_2 and the buf_4 left
+other 117 grid groups    see below          all 25
+=======================  =================  ==================================================
+
+No spare flop is left beside the decision registers, since A1 takes both flops of each of
+those groups. The grid groups ``spare_grid_0`` to ``spare_grid_134`` are placed around the
+points of a grid of 18 columns by 12 rows, 163.44 um apart in x and 163.49 um in y, from
+x = 93.24 um, y = 93.08 um. They are numbered row by row from the south-west corner, and
+the points that fall on a macro, its halo or 20 um around it are left out. Note that the
+ECO found 90 spare output pins covered by A0's wiring on every Metal2 track, so a later
+metal-only change can reach those cells only if it moves other wires.
+
+Hand-off views
+--------------
+
+``make views`` writes A0's views to ``build/views``. It copies the GDS, netlist, SPEF and
+SDC from the flow, and it writes the LEF and the Liberty models with ``flow/views.tcl``, one
+timing corner a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``build/views``
+     - content
+   * - ``cpm_rx.gds``
+     - layout with the cells and SRAMs merged in, copied from ``make gds``
+   * - ``cpm_rx.lef``
+     - abstract with the pins, the supply pins and the obstructions
+   * - ``cpm_rx_slow.lib``, ``cpm_rx_typ.lib``, ``cpm_rx_fast.lib``
+     - timing models, each written from its own corner's SPEF
+   * - ``cpm_rx.v``
+     - routed netlist
+   * - ``cpm_rx_slow.spef``, ``cpm_rx_typ.spef``, ``cpm_rx_fast.spef``
+     - parasitics of the routed layout
+   * - ``cpm_rx_func.sdc``, ``cpm_rx_shift.sdc``
+     - constraints of the two modes
+   * - ``cpm_rx_model_slow.sdc`` (and ``typ``, ``fast``)
+     - the functional constraints that each model was written with, without the driving
+       cell
+
+The SDC views source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for
+``at_mean_arrival``, which refers the port delays to the mean clock arrival at the
+registers. Where that helper is not installed, the reference has to be replaced by the
+insertion delays of the clock table.
+
+The Makefile has no views target for A1. ``make a1`` writes A1's database, DEF, netlists
+and SPEF for each corner to ``build/a1``, and ``make a1_gds`` adds its GDS there. A1's
+pins and outline equal A0's, but its LEF, whose obstructions follow the routing, and its
+timing models have to be written from A1's own database and SPEF files.
