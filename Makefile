@@ -184,7 +184,7 @@ test_check_spares: $(FLOW_DIR)/final.def
 	@echo "test_check_spares: PASS, the moved group is caught"
 
 check_clocks: $(FLOW_DIR)/final.def
-	CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_ROUTED=1 $(PNR_RUN) -log $(FLOW_DIR)/check_clocks.log scripts/check_clocks.tcl > /dev/null 2>&1; \
+	CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final $(PNR_RUN) -log $(FLOW_DIR)/check_clocks.log scripts/check_clocks.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -E "^(clk|reg_clk|FAIL|clocks:)" $(FLOW_DIR)/check_clocks.log; exit $$status
 
 # Failing case: the ready register clocked through two delay cells must break the port-register bound.

@@ -9,8 +9,9 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(CHECK_ROUTED)]} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef -corner slow $::env(CHECK_SPEF)_slow.spef
+  read_spef -corner fast $::env(CHECK_SPEF)_fast.spef
 } else {
   estimate_parasitics -placement
 }
