@@ -72,6 +72,18 @@ front-end XOR (``make xor_front_end``)     (start)              5 layers equal
 with cells_added, cells_removed, cells_resized and cells_moved 0, nets_rerouted 174 and
 router_violations 0.
 
+Sign-off's ``slack`` on A1 passes 39 of 39 items. A0's figures are those of its flow timing, since
+sign-off last timed A0 before the flow's ECO hold repair.
+
+=================================  ==========  ==========
+worst slack (sign-off, A1)         func        shift
+=================================  ==========  ==========
+setup, slow corner                 +0.635 ns   +2.459 ns
+setup, fast corner                 +1.961 ns   +6.007 ns
+hold, slow corner                  +0.315 ns   +0.315 ns
+hold, fast corner                  +0.093 ns   +0.093 ns
+=================================  ==========  ==========
+
 ``make equivalence_routed_a1`` proves A1's routed netlist equal to the patched RTL with scan held
 off, in 14 s::
 
@@ -91,8 +103,8 @@ which is bit 5 of slot 5 of the metric store write.
 Not checked
 -----------
 
-- Sign-off's ``slack`` for A1 (func and shift modes at the slow and fast corners) had not ended
-  when this record was written. The flow's own timing above reads only the layout SDC.
+- Sign-off's ``slack`` was not run on the current A0, so A0's side of the comparison is the flow's
+  own timing, which reads the layout SDC only.
 - Sign-off's ``frozen`` was run for the delivered start state only. State 5 was compared with A0
   by its DEF (components and nets, as above).
 - ``files.synth`` of ``signoff/cpm_rx_a1.toml`` names a synthesis of the A1 RTL, which no target
