@@ -143,6 +143,28 @@ function automatic void take_records(input int count, input bit after_reset, out
   end
 endfunction
 
+// The count shortest records that start a burst on one configuration, longest first, so
+// that the bursts end close together and no commit comes between them
+function automatic void shortest_records(input int count, output int list [$]);
+  int config_index;
+  config_index = -1;
+  list.delete();
+  while (list.size() < count) begin
+    int shortest;
+    shortest = -1;
+    for (int r = 0; r < record_count; r++) begin
+      bit taken;
+      taken = 0;
+      foreach (list[k]) if (list[k] == r) taken = 1;
+      if (record_starts_burst(r) && !taken && (config_index < 0 || record_config(r) == config_index)
+          && (shortest < 0 || record_symbols(r) < record_symbols(shortest))) shortest = r;
+    end
+    if (shortest < 0) fatal("the case has too few bursts on one configuration");
+    config_index = record_config(shortest);
+    list.push_front(shortest);
+  end
+endfunction
+
 bit segment_running = 0;
 
 // With no record on the reset configuration, the first burst after a reset is the shortest
@@ -263,27 +285,37 @@ task automatic test_reset_core();
   check_counters("after a core reset while decoding");
 
   // Outer passes
-  // One burst alone, reset at minimum length in the middle of its first outer forward pass,
-  // then of its first outer backward pass. By the decode schedule each pass of M steps takes
-  // M + P cycles (P at most 16) after a start of under 100 cycles, so the inner passes end
-  // by 2N + 132 cycles after the burst and the outer ones take 512 + P each.
+  // Three short bursts, one a lane, then a reset at minimum length where every lane is in
+  // its first outer forward pass, and again in its first outer backward pass. By the decode
+  // schedule a pass of M steps takes M + P cycles (P at most 16) after a start of under 100
+  // cycles, so outer pass p of a burst of N symbols runs at least from 2N + 132 + 528p to
+  // 2N + 512 + 512p cycles after the burst has ended.
   for (int pass = 0; pass < 2; pass++) begin
-    int b;
-    take_records(1, 1'b0, list);
+    longint earliest, latest;
+    shortest_records(LANES, list);
     run_records(list);
-    b = burst_count - 1;
-    while (!burst_ended[b]) @(posedge clk);
-    while (cycle_count < burst_end_cycle[b] + 2 * burst_symbols[b] + 332 + 528 * pass) @(posedge clk);
-    if (pending.size() == 0) fail("the burst has left before the reset in its outer pass");
+    earliest = 0;
+    latest = cycle_count + 1_000_000;
+    for (int b = burst_count - LANES; b < burst_count; b++) begin
+      longint from, to;
+      while (!burst_ended[b]) @(posedge clk);
+      if (burst_lane[b] != b - (burst_count - LANES)) fail("the bursts for the outer-pass reset do not take one lane each");
+      from = burst_end_cycle[b] + 2 * burst_symbols[b] + 132 + 528 * pass;
+      to = burst_end_cycle[b] + 2 * burst_symbols[b] + 512 + 512 * pass;
+      if (from > earliest) earliest = from;
+      if (to < latest) latest = to;
+    end
+    if (earliest > latest) fail("the lanes' outer passes do not overlap for the reset");
+    while (cycle_count < (earliest + latest) / 2) @(posedge clk);
     take_port();
     reset_offset();
     core_reset_pulse(MIN_RESET_NS);
     after_core_reset(4, 1'b0);
-    check_configuration("after a core reset in an outer pass");
+    check_configuration("after a core reset in the outer passes");
     give_port();
     wait_segment();
     drain(progress_limit);
-    check_counters("after a core reset in an outer pass");
+    check_counters("after a core reset in the outer passes");
   end
 
   // Words waiting at the output
