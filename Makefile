@@ -304,7 +304,7 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Continuous integration: function, the flow through routing, the project's own checks, constraints and equivalence
-check: model_test reset_xcheck test_reset_xcheck function gds check_floorplan test_check_floorplan check_spares test_check_spares check_clocks test_check_clocks \
+check: model_test reset_xcheck test_reset_xcheck pin_checks test_pin_checks function gds check_floorplan test_check_floorplan check_spares test_check_spares check_clocks test_check_clocks \
        scan_shift test_scan_shift early signoff_timing equivalence equivalence_routed
 	@echo "check: all steps passed"
 
@@ -313,4 +313,5 @@ clean:
 
 include verify.mk
 include tools/reset_xcheck.mk
+include tools/pin_checks.mk
 include eco/a1.mk
