@@ -666,14 +666,103 @@ self-checking top-level testbench in ``tb/`` checks every word and descriptor ag
 model's expected values in ``tests/cases`` over twelve runs: the sustained workload,
 random settings, output stalls, commits while bursts wait, malformed bursts, iteration
 counts, full-scale inputs, each reset alone and both together, the register map, and a
-phase sweep. In the phase sweep ``reg_clk`` runs at 20.1 ns, so its edges move across the
-whole ``clk`` period. Register accesses and resets of each domain alone and both together,
-each at its 80 ns minimum and in each ``reg_clk`` cycle of an access, are placed in each of
-16 phase bins, and the run fails if a bin is hit fewer than three times. Every run checks
-that ``reg_ack`` rises and falls at the third or fourth ``reg_clk`` edge, as the interface
-description states. These bounds count ``reg_clk`` edges, so a core-side synchronizer one
-``clk`` cycle longer would still pass them. Commits interrupted by a reset are covered by
-the reset runs at two phases only, not by the sweep.
+phase sweep. The twelve runs take about 5 s together in sign-off's simulator, against
+its limit of 40 s.
+
+Every run checks each rise and fall of ``reg_ack`` in two ways. Counted in ``reg_clk``
+edges from the shell's edge, it must come at the third or fourth edge. Counted from the
+core's side, it must come at exactly the third ``reg_clk`` edge after the third ``clk``
+edge that follows the shell's edge, because the core acts at that ``clk`` edge (interface
+description, "Register port"). The first bound would pass a core-side synchronizer one
+``clk`` cycle longer whenever the extra cycle does not carry the acknowledge past a
+``reg_clk`` edge. The second fails it.
+
+In the phase sweep ``reg_clk`` runs at 20.1 ns, so its edges move across the whole ``clk``
+period. Register accesses, and resets of each domain alone and both together at their
+80 ns minimum in each ``reg_clk`` cycle of an access, are placed in each of 16 phase bins.
+Commits are swept in the same way. At each point the testbench stages new values in all
+six staging registers and commits them, with the reset in one of the first ten
+``reg_clk`` cycles of the commit or, at every eleventh point, in the ``clk`` cycle between
+the core's access and the copy. The active set must then read back as one whole set that
+the reset allows (the old set, the new one or the reset values), never a mix, and the
+staging registers must read as written. The run fails if a bin is hit fewer than three
+times, or if fewer than three resets of a kind fall in the copy cycle (6, 6 and 7 do).
+
+The core reset run also cuts the lanes' passes short. Three short bursts on one setting go
+to one lane each, and a core reset of 80 ns is placed where, by the decode schedule, every
+lane is in its first outer forward pass, then again in its first outer backward pass.
+Bursts then go to every lane. The ports show nothing of such a reset beyond what the other
+reset tests check, but the pin checks below need the case.
+
+Pin checks
+~~~~~~~~~~
+
+Three properties can only be seen inside the lanes. Sign-off's testbench may not reach
+inside the design: its design check refuses a hierarchical name into ``dut`` and a
+``bind`` alike, and its gate-level runs flatten the netlist, so that a ``bind`` to the
+clock-gate cell finds nothing there. We therefore check them in a testbench of its own in
+``tests/pins``. Its top holds the twelve-run testbench and binds a checker into every
+clock-gate cell and every SRAM macro. ``make pin_checks`` runs all twelve runs with it in
+the four-state simulator, and ``make check`` runs it together with its failing cases
+(``make test_pin_checks``).
+
+============  ========================  ==================================================
+checker       bound to                  fails when
+============  ========================  ==================================================
+lane clock    each lane's clock gate    in functional mode the gated clock pulses in a
+                                        cycle whose enable was low when ``clk`` rose, or
+                                        stays low in one whose enable was high
+SRAM clock    every clock pin of every  the pin rises other than together with ``clk``
+              macro (seven a lane)
+metric store  each metric store         it is written within eight cycles of its clock
+                                        after a core reset
+============  ========================  ==================================================
+
+The eight cycles follow from the lane. After a reset its clock starts with the wake-up, a
+cycle before the first sample, and a forward pass writes only once a burst of at least two
+samples has been loaded and its first token has passed the five steps of the pipeline. The
+earliest real write after a reset, over all runs, comes at edge 27. Each run prints, for
+every lane, the cycles its clock was stopped while the lane was idle and the cycles it
+ran. In the phase sweep, for example, the three lane clocks were stopped for 146,279,
+145,165 and 145,359 cycles and ran for 1,553, 2,667 and 2,473.
+
+Failing cases
+~~~~~~~~~~~~~
+
+Each new test was seen to fail on a changed copy of the RTL, made outside ``rtl/``. The
+testbench as it was before these tests passed the first two copies in all twelve runs. The
+last three copies are the failing cases of ``make test_pin_checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - changed copy
+     - what it printed
+   * - ``reg_ack`` in ``clk`` cycles
+     - one more flop after the core's request synchronizer
+     - every run fails, for example ``reg_ack is still high at the third reg_clk edge
+       (613.3 ns) after the third clk edge (572.0 ns) after the shell's edge at 553.3 ns``
+   * - commits in the phase sweep
+     - the taps copied a cycle after the rest of the set, under a flag that the register
+       port reset also clears
+     - ``register port reset in cycle 1 of a commit in phase bin 12, request dropped: the
+       active set reads TAPS0_LO/CONTROL 00000000/00000507, which no commit left``
+   * - lane clock
+     - the clock gate's test enable inverted
+     - ``gen_lane[0].u_lane.u_clock_gate.u_gate: the gated clock pulses while the lane is
+       idle``
+   * - SRAM clock
+     - the LLR store's port A clock inverted
+     - ``gen_lane[0].u_lane.u_llr_io.u_macro.u_port_a_check rises at 1864.0 ns, where clk
+       last rose at 1860.0 ns``
+   * - metric store, with the outer-pass resets
+     - the outer SISO's ``stage_valid`` left out of its reset
+     - ``gen_lane[0].u_lane.u_metric.u_macro is written at edge 2 of its clock after a
+       core reset``, and the same in lanes 1 and 2
+
+Other checks
+~~~~~~~~~~~~
 
 Two short checks cover what sign-off does not measure. The scan shift check traces the 16
 chains of the layout from ``scan_in`` to ``scan_out`` through the scan inputs, buffers and
@@ -695,32 +784,48 @@ data output of the sample, output or register interface) arrives more than 300 p
 mean arrival of its clock (500 ps where macros are on that clock). Its failing case clocks
 the ``smp_ready`` register through six extra buffers.
 
+Mutants
+~~~~~~~
+
 Sign-off's mutant check draws 30 mutants of the RTL and 20 of its control logic. The
-testbench catches 26 and 20 of them. The four that survive cannot be told from the design
-at the block's ports in a zero-delay simulation, for the reasons below. Each would need a
-check inside the lane or a timed simulation, which the testbench does not have.
+testbench catches 26 and 20 of them. None of the four survivors can be told from the
+design at the block's ports in a zero-delay simulation, for the reasons below. The pin
+checks catch three of them, each in the lane that sign-off drew, but sign-off runs only
+the twelve-run testbench, so its draw still lists them. The fourth cannot change any
+output.
 
 =====================================  =====================================================
-mutant                                 why no port-level test can catch it
+mutant                                 verdict and reason
 =====================================  =====================================================
-inner SISO, ``stage_valid[7]`` stuck   ``tok_last`` is shared by both SISOs, so the extra
-at 1 in ``pass_done``                  pulse comes only after the last token of an outer
-                                       forward pass. The lane control is then in the outer
-                                       backward pass and reads the inner pass's end only
-                                       during inner passes.
-outer SISO, ``stage_valid`` never      The lane's clock is stopped during reset. Stale valid
-reset                                  bits can only write metric address 0 and the
-                                       recursion register in the first cycles after the
-                                       lane wakes, before any token. The next inner forward
-                                       pass rewrites that address, and the first outer token
-                                       loads the start metrics.
-clock gate, test enable inverted       The lane's clock is never gated, which changes power
-                                       alone. Every lane flop loads under an enable or holds
-                                       state that nothing reads while the lane is idle.
-LLR store, write clock inverted        Each write lands half a cycle early with the same
-                                       inputs, and no read of that store overlaps the pass
-                                       that writes it. Only static timing of the half-cycle
-                                       path, or a timed gate-level simulation, shows it.
+inner SISO, ``stage_valid[7]`` stuck   Equivalent, and left listed. ``tok_last`` and
+at 1 in ``pass_done``                  ``tok_backward`` are shared by both SISOs, so the
+                                       extra term fires only for the last token of an
+                                       outer forward pass, as it leaves stage 7. Three
+                                       cycles before, the outer SISO's own ``pass_done``
+                                       has moved the lane control into the outer backward
+                                       pass, which lasts at least 512 + P cycles and reads
+                                       only the outer SISO's ``pass_done``. No inner pass
+                                       ever sees the pulse. Sign-off's proof starts from
+                                       zeros without this sequence and does not settle it.
+outer SISO, ``stage_valid`` never      Caught by the metric store check after the
+reset                                  outer-pass resets. The lane's clock is stopped
+                                       during reset, so stale valid bits outlive it. When
+                                       the lane next wakes they write metric address 0
+                                       and the recursion register in the first cycles,
+                                       before any token. The next forward pass rewrites
+                                       that address before it is read, and the first outer
+                                       token loads the start metrics, so the ports see
+                                       nothing.
+clock gate, test enable inverted       Caught by the lane clock check in every run. At the
+                                       ports it changes power alone, because every lane
+                                       flop loads under an enable or holds state that
+                                       nothing reads while the lane is idle.
+LLR store, write clock inverted        Caught by the SRAM clock check in every run that
+                                       decodes. Each write lands half a cycle early with
+                                       the same inputs, and no read of that store overlaps
+                                       the pass that writes it, so the ports see nothing.
+                                       Static timing of the half-cycle path would also
+                                       show it.
 =====================================  =====================================================
 
 RTL freeze
