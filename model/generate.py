@@ -91,11 +91,11 @@ class Case:
             return self.add_config(taps0, taps1, iterations, start_parity, shift, f1, f2)
         return self.add_config(iterations=iterations, start_parity=start_parity, f1=f1, f2=f2)
 
-    def cpm(self, symbols, config, esn0_db, amplitude=None):
+    def cpm(self, symbols, config, esn0_db, amplitude=None, start_state=None):
         """Samples of a coded burst of the given length under a configuration's settings."""
         settings = self.config(config)
         bits, channel, preamble, start_phase = modulator.random_burst(
-            symbols, settings.f1, settings.f2, settings.start_parity, self.rng)
+            symbols, settings.f1, settings.f2, settings.start_parity, self.rng, start_state)
         signal = modulator.waveform(channel, preamble, start_phase)
         amplitude = self.scaling.amplitude if amplitude is None else amplitude
         return modulator.quantize(signal, amplitude, esn0_db, self.rng)
@@ -110,8 +110,11 @@ class Case:
     def add_burst(self, symbols, config, esn0_db=12.0, alternative=None):
         self.add_lines(self.cpm(symbols, config, esn0_db), config, alternative=alternative)
 
-    def expectations(self):
-        """Per record: first line, N, error, words under both configs; and the counts."""
+    def expectations(self, start_state=None, changed_flag=False):
+        """Per record: first line, N, error, words and flags under both configs; and the counts.
+
+        start_state and changed_flag are the receiver's A1 options, off for A0.
+        """
         lines = [line for record in self.records for line in record.lines]
         framing = frame(lines)
         assert framing.open_burst is None
@@ -124,22 +127,24 @@ class Case:
             burst = starts.get(first)
             assert not any(first < line < end for line in starts)
             words = [[], []]
+            flags = 0
             n = error = 0
             if burst is not None:
                 assert burst.last_line < end
                 n, error = burst.n, burst.error
                 for slot, index in enumerate((record.config, record.alternative)):
                     if index is not None:
-                        result = decode(burst.samples, self.config(index))
+                        result = decode(burst.samples, self.config(index), start_state, changed_flag)
                         assert result.n == n
                         words[slot] = result.words
-            results.append((first, n, error, words))
+                        flags |= result.changed << slot
+            results.append((first, n, error, words, flags))
             first = end
         return results, framing
 
-    def write(self):
-        results, framing = self.expectations()
-        directory = CASES / self.name
+    def write(self, root=CASES, start_state=None, changed_flag=False):
+        results, framing = self.expectations(start_state, changed_flag)
+        directory = Path(root) / self.name
         directory.mkdir(parents=True, exist_ok=True)
         lines = [line for record in self.records for line in record.lines]
 
@@ -148,10 +153,10 @@ class Case:
         configs = [word for registers in self.configs for word in registers + [0, 0]]
         bursts = []
         expect = []
-        for record, (first, n, error, words) in zip(self.records, results):
+        for record, (first, n, error, words, flags) in zip(self.records, results):
             alternative = NO_CONFIG if record.alternative is None else record.alternative
             bursts += [first, len(record.lines), record.config, n, error, alternative,
-                       (n + 31) // 32, 0]
+                       (n + 31) // 32, flags]
             for slot in words:
                 expect += slot + [0] * (EXPECT_WORDS - len(slot))
 
@@ -162,7 +167,7 @@ class Case:
         write_hex(directory / "expect.hex", expect)
 
         cycles = sum(lane_cycles(n, self.config(record.config).iterations)
-                     for record, (_, n, _, _) in zip(self.records, results) if n)
+                     for record, (_, n, _, _, _) in zip(self.records, results) if n)
         return {
             "name": self.name,
             "purpose": self.purpose,
@@ -195,10 +200,10 @@ def load_case(name, root=CASES):
     assert len(lines) == line_count
     table = read_hex(directory / "bursts.hex")
     expect = read_hex(directory / "expect.hex")
-    keys = ("first", "lines", "config", "n", "error", "alternative", "words")
+    keys = ("first", "lines", "config", "n", "error", "alternative", "words", "flags")
     result = []
     for r in range(records):
-        record = dict(zip(keys, table[RECORD_WORDS * r:RECORD_WORDS * r + 7]))
+        record = dict(zip(keys, table[RECORD_WORDS * r:RECORD_WORDS * (r + 1)]))
         record["expect"] = expect[2 * EXPECT_WORDS * r:2 * EXPECT_WORDS * r + EXPECT_WORDS]
         record["expect_alternative"] = expect[2 * EXPECT_WORDS * r + EXPECT_WORDS:
                                               2 * EXPECT_WORDS * (r + 1)]
@@ -244,7 +249,7 @@ def commits(scaling):
     for index in range(9):
         config, other = (first, second) if index % 2 == 0 else (second, first)
         case.add_burst(int(case.rng.integers(190, 211)), config, alternative=other)
-    for _, _, _, (words, alternative_words) in case.expectations()[0]:
+    for _, _, _, (words, alternative_words), _ in case.expectations()[0]:
         assert words != alternative_words
     return case
 

@@ -76,12 +76,21 @@ def pseudo_phases(symbols, start_phase):
     return phi, (phi - 2 * signs) % 8
 
 
-def random_burst(count, f1, f2, start_parity, rng):
-    """Information bits, channel symbols, preamble and start phase of one burst."""
+def random_burst(count, f1, f2, start_parity, rng, start_state=None):
+    """Information bits, channel symbols, preamble and start phase of one burst.
+
+    start_state gives the inner state S = 2p + v that a revised preamble leaves the
+    modulator in: PHI[-1] = 2p + start_parity, and the last preamble symbol is positive
+    for v = 1. The random draws are the same either way.
+    """
     bits = rng.integers(0, 2, count)
     symbols = channel_symbols(bits, f1, f2)
     preamble = rng.choice([-3, -1, 1, 3], PREAMBLE)
     start_phase = 2 * int(rng.integers(0, 4)) + start_parity
+    if start_state is not None:
+        if (preamble[-1] > 0) != bool(start_state & 1):
+            preamble[-1] = -preamble[-1]
+        start_phase = 2 * (start_state >> 1) + start_parity
     return bits, symbols, preamble, start_phase
 
 

@@ -13,6 +13,9 @@ LLR_CLIP = 127
 START_OFFSET = 32
 STATES = 8
 
+# Inner start state that the delivered A1 is wired for (specification, "Respin A1")
+A1_START_STATE = 0
+
 # Symbols in branch order, with their Gray bits (b1, b0)
 SYMBOLS = (-3, -1, 1, 3)
 SYMBOL_BITS = {-3: (0, 0), -1: (0, 1), 1: (1, 1), 3: (1, 0)}

@@ -10,7 +10,7 @@ import pytest
 # The model package sits at the repository root, which plain pytest leaves off the path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model import generate, laurent, modulator, permutation
+from model import generate, generate_a1, laurent, modulator, permutation
 from model import receiver as rx
 from model.config import Config
 from model.framing import frame
@@ -573,6 +573,115 @@ def test_start_offset_reaches_outputs(scaling):
     assert plain.alpha[0].tolist() == [0] * 8
 
 
+# Respin A1
+
+def noisy_burst(scaling, rng, symbols, esn0_db, start_state=None, **settings):
+    config = scaling.config(**settings)
+    bits, channel, preamble, start_phase = modulator.random_burst(
+        symbols, config.f1, config.f2, config.start_parity, rng, start_state)
+    samples = modulator.quantize(modulator.waveform(channel, preamble, start_phase),
+                                 scaling.amplitude, esn0_db, rng)
+    return bits, samples, config
+
+
+def register_flag(result, stale, combine=np.bitwise_xor):
+    """Decision-changed flag formed in the decision register, as the A1 flop forms it.
+
+    Every outer backward pass shifts its decisions in at position 511, bit N-1 first, and
+    512-N zeros go in before the final pass when there are several iterations. stale is
+    the register and flag left by the lane's previous burst. Returns the flag and the
+    output words read from the register.
+    """
+    register, flag = list(stale[0]), stale[1]
+    iterations = len(result.history)
+    for iteration, decisions in enumerate(result.history, 1):
+        final = iteration == iterations
+        if final and iterations > 1:
+            register = register[512 - result.n:] + [0] * (512 - result.n)
+        for shift, k in enumerate(range(result.n - 1, -1, -1)):
+            leaving, entering = register[0], int(decisions[k])
+            if final:
+                flag = (flag and shift != 0) or bool(combine(leaving, entering) and iterations > 1)
+            register = register[1:] + [entering]
+    return int(flag), rx.pack_words([register[511 - k] for k in range(result.n)])
+
+
+def flag_bursts(scaling):
+    rng = np.random.default_rng(61)
+    stale = (list(rng.integers(0, 2, 512)), True)
+    bursts = []
+    for symbols, iterations, esn0 in ((512, 2, 1.5), (512, 4, 12.0), (300, 3, 2.0), (300, 4, 5.0), (170, 2, 2.0),
+                                      (171, 8, 12.0), (40, 2, 1.0), (17, 1, 2.0), (1, 2, 2.0),
+                                      (200, 1, 12.0), (96, 4, 1.0)):
+        _, samples, config = noisy_burst(scaling, rng, symbols, esn0, iterations=iterations)
+        bursts.append((rx.decode(samples, config, changed_flag=True), stale))
+        stale = (list(rng.integers(0, 2, 512)), bool(rng.integers(0, 2)))
+    return bursts
+
+
+def test_changed_flag_follows_decision_register(scaling):
+    seen = set()
+    settled = 0
+    for result, stale in flag_bursts(scaling):
+        flag, words = register_flag(result, stale)
+        assert words == result.words
+        assert flag == result.changed
+        seen.add((len(result.history) > 1, flag))
+        settled += flag == 0 and np.any(result.history[0] != result.history[-1])
+    assert seen == {(False, 0), (True, 0), (True, 1)}
+    assert settled
+
+
+def test_changed_flag_register_detects_and(scaling):
+    misses = [result.changed for result, stale in flag_bursts(scaling)
+              if register_flag(result, stale, np.bitwise_and)[0] != result.changed]
+    assert misses
+
+
+def test_revised_preamble_leaves_start_state():
+    for start_parity in (0, 1):
+        for state in range(8):
+            rng = np.random.default_rng(70 + state)
+            plain = modulator.random_burst(20, 31, 64, start_parity, rng)
+            after_plain = rng.integers(0, 1 << 30)
+            rng = np.random.default_rng(70 + state)
+            bits, symbols, preamble, start_phase = modulator.random_burst(20, 31, 64, start_parity, rng, state)
+            assert rng.integers(0, 1 << 30) == after_plain
+            assert np.array_equal(bits, plain[0]) and np.array_equal(symbols, plain[1])
+            assert start_phase == 2 * (state >> 1) + start_parity
+            assert 2 * (start_phase >> 1) + int(preamble[-1] > 0) == state
+            assert np.array_equal(np.abs(preamble), np.abs(plain[2]))
+
+
+def test_start_offset_twin_states_decode_alike(scaling):
+    rng = np.random.default_rng(80)
+    for start_parity in (0, 1):
+        _, samples, config = noisy_burst(scaling, rng, 24, 4.0, iterations=2, start_parity=start_parity)
+        for state in range(0, 8, 2):
+            even = rx.decode(samples, config, state, trace=True)
+            odd = rx.decode(samples, config, state + 1, trace=True)
+            assert even.words == odd.words
+            for (inner_even, _), (inner_odd, _) in zip(even.passes, odd.passes):
+                assert np.array_equal(inner_even.extrinsic, inner_odd.extrinsic)
+                assert np.array_equal(inner_even.alpha[1:], inner_odd.alpha[1:])
+                assert not np.array_equal(inner_even.alpha[0], inner_odd.alpha[0])
+
+
+def test_start_offset_favours_its_phase(scaling):
+    rng = np.random.default_rng(81)
+    errors = {name: 0 for name in ("start", "twin", "quarter", "three_quarters")}
+    for trial in range(96):
+        state = (trial // 2) % 8
+        bits, samples, config = noisy_burst(scaling, rng, 16, 6.0, state, iterations=1,
+                                            start_parity=trial % 2)
+        for name, offset in (("start", state), ("twin", state ^ 1), ("quarter", (state + 2) % 8),
+                             ("three_quarters", (state + 6) % 8)):
+            errors[name] += int((rx.decode(samples, config, offset).bits != bits).sum())
+    print(f"bit errors over 96 bursts of 16 symbols at 6 dB, one iteration: {errors}")
+    assert errors["twin"] == errors["start"]
+    assert errors["start"] < min(errors["quarter"], errors["three_quarters"])
+
+
 # Framing
 
 def lines_of(count, sob=True, eob=True, value=1):
@@ -640,4 +749,22 @@ def test_case_files(name):
             words = rx.decode(burst.samples, configs[record["config"]]).words
             assert record["expect"] == words + [0] * (16 - len(words))
             checked = True
+    assert checked or name in ("workload", "fullscale")
+
+
+@pytest.mark.parametrize("name", list(generate_a1.BUILDERS))
+def test_a1_case_files(name):
+    configs, lines, records = generate.load_case(name, generate_a1.A1_CASES)
+    bursts = {burst.first_line: burst for burst in frame(lines).bursts}
+    checked = 0
+    for record in records:
+        burst = bursts.get(record["first"])
+        if burst is None or burst.n * configs[record["config"]].iterations > 2048:
+            continue
+        result = rx.decode(burst.samples, configs[record["config"]], rx.A1_START_STATE, changed_flag=True)
+        assert record["expect"] == result.words + [0] * (16 - len(result.words))
+        assert record["flags"] & 1 == result.changed
+        checked += 1
+        if checked == 3:
+            break
     assert checked or name in ("workload", "fullscale")
