@@ -315,3 +315,4 @@ include verify.mk
 include tools/reset_xcheck.mk
 include tools/pin_checks.mk
 include eco/a1.mk
+include eco/a1/a1.mk
