@@ -120,9 +120,15 @@ bits     field
 13:10    iteration count used
 15:14    lane that decoded the burst
 16       error flag (a malformed burst, see framing)
-17       reserved, 0 in A0 (decision-changed flag in A1)
+17       0 in A0, the decision-changed flag in A1
 23:18    sequence number, modulo 64, 0 for the first burst after a core reset
 =======  =========================================================================
+
+In the respin A1, bit 17 is 1 when the decisions of the burst's final iteration differ
+from those of the iteration before in at least one bit, and 0 otherwise. It is always 0
+for a burst of one iteration. The block takes it once, at the end of decoding, so it is
+the same on every word of the burst. A1's other change, the inner start offset, can change
+decoded bits but no port or register.
 
 Register port
 -------------

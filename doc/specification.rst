@@ -834,3 +834,92 @@ RTL freeze
 The RTL was frozen at commit dbfbe74, after the first whole sign-off run and the runs that
 followed it had called for no RTL change. From then on a change to ``rtl/`` needs a reason
 from a report, a review or a failing test, given in its commit and in its run record.
+
+Respin A1
+---------
+
+A1 is a metal-only respin of A0's routed database. The RTL in ``rtl/`` and the testbench
+in ``tb/`` stay as A0 froze them. ``make a1_rtl`` and ``make a1_tb`` copy them to
+``build/a1/`` and apply the respin's patches from ``eco/a1/``, and ``eco/a1/design.json``
+names the copies for sign-off (``signoff/cpm_rx_a1.toml``). The patched RTL describes
+exactly what a metal change can build from the cells that A0 prepared (see
+"Add-compare-select" and "Decision register and the decision-changed flag").
+
+==========================  ==========  ============================
+item                        A0          A1
+==========================  ==========  ============================
+descriptor bit 17           0           decision-changed flag
+inner forward start vector  all zeros   32 on state ``START_STATE``
+==========================  ==========  ============================
+
+Nothing else at the ports or in the registers changes. The flag is 1 when the final
+iteration's decisions differ from the previous iteration's in at least one bit of the
+burst, and 0 for a burst of one iteration. Its register is a spare scan flop of the lane. The spare groups tie its reset pin high, so the flop has no reset
+in the RTL either. None is needed, because the first shift of every final pass clears it
+and the descriptor's kept flop only takes it at the end of that pass. Before a lane's first
+burst the flop is unknown, but nothing reads it then.
+
+Start state
+~~~~~~~~~~~
+
+The start state is the parameter ``START_STATE`` (0 to 7) of the patched ``cpm_rx``,
+passed to every lane's inner SISO. ``make a1_rtl A1_START_STATE=5`` builds the copy for
+state 5. At step 0 the forward label is 0 for both start parities, so slot ``s`` of the
+recursion register holds state ``s`` and the respin moves the ``B1`` input of
+``u_offset_bit_s<START_STATE>`` in each lane. The start parity picks no cell and needs no
+parameter. It stays a per-burst setting of ``CONTROL`` and must match the parity of the
+modulator's phase after the preamble, as in A0.
+
+A1 is delivered for state 0, that is ``p = 0`` and ``v = 0`` with ``SP = 0``. The burst
+front end hands us bursts already corrected for phase, and we take its phase reference to
+be the end of the preamble, so ``PHI[-1] = 0``. That gives ``p = 0`` and an even start
+parity, which is also the reset value of the start-parity bit, so a burst decoded under
+the reset configuration gets its offset on the right phase. The sign ``v`` of the last
+preamble symbol cannot be chosen the same way, but it does not matter at the ports. States
+``2p`` and ``2p+1`` have the same branches and branch metrics (``v`` enters no branch
+metric), so their start offsets give the same forward metrics from step 0 on, the same
+extrinsic values and the same decoded bits. Only the metric store word at address 0
+differs. We take ``v = 0``. If the terminals' revised preamble ends on another state,
+``A1_START_STATE`` moves one wire a lane to it.
+
+Verification of A1
+~~~~~~~~~~~~~~~~~~
+
+The model decodes with ``start_state`` and ``changed_flag``, and
+``modulator.random_burst`` takes the state that a revised preamble leaves the modulator
+in. Both default to A0's behaviour. The model tests check the flag against a bit-level
+copy of the decision register with its alignment shifts, the preamble's state, that states
+``2p`` and ``2p+1`` decode alike, and that an offset on the preamble's state gives fewer
+errors than one a quarter turn away. ``model/generate_a1.py`` writes ``tests/cases/a1/``
+for the delivered state: A0's eight cases with A1's expected words and flags, and two
+cases of A1's own.
+
+The A1 testbench is A0's with three hook lines. Every run compares descriptor bit 17 with
+the model under each configuration that the burst may have taken. The twelve runs are
+eleven of A0's on the A1 cases and the run ``a1``. A0's phase sweep is left out, because A1
+changes nothing in the register port and A0's bench still runs it on the same RTL. The run
+``a1`` drives ``a1_start`` (eight bursts at each start parity, one for each modulator
+state) and then ``a1_flags``, in which the last word of each burst of several iterations
+is held at the port for 4,000 cycles while other bursts are outstanding. That is long enough for its lane to finish the final
+pass of its next burst, so the flag is checked while a word waits. The run fails unless it
+has checked a flag of 0 at one iteration, both values at several, and a change of flag in
+a lane after such a wait.
+
+The testbench cannot set parameters, so ``make a1_bench_states`` builds the copy for each
+of the eight states and runs ``a1`` against the model's values for that state. Every
+``a1_start`` burst decodes to different words for each of the four phase classes and for
+the equal start, so a build that favours another phase class fails. A wrong ``v`` half
+cannot be seen at the ports and is left to the equivalence check of the respin's netlist
+against the A1 RTL. ``make test_a1_bench`` applies the faults below to the copy and
+requires the run ``a1`` to fail.
+
+==========================================  ==================================================
+fault                                       first failure of the run ``a1``
+==========================================  ==================================================
+flag with ``and`` in place of ``xor``       bit 17 is 1 at 4 iterations, the model gives 0
+flag without the ``I > 1`` term             bit 17 is 1 at 1 iteration, the model gives 0
+flag not cleared at the first shift         bit 17 is 1 at 1 iteration, the model gives 0
+no start offset (A0's equal start)          word 0 differs from the model
+copy built for state 2                      word 0 differs from the model
+copy built for state 1 (twin of state 0)    passes, as expected at the ports
+==========================================  ==================================================
