@@ -245,25 +245,31 @@ VIEW_CORNERS := slow typ fast
 VIEW_LIBS_slow := $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 VIEW_LIBS_typ := $(TYP_LIB) $(MACRO_TYP_LIBS)
 VIEW_LIBS_fast := $(FAST_LIB) $(MACRO_FAST_LIBS)
-VIEW_INPUTS := flow/views.tcl $(FUNC_SDC) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(FLOW_DIR)/final.def
+VIEW_INPUTS := flow/views.tcl $(FUNC_SDC) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
+# $(1) corner, $(2) views folder, $(3) layout files without their extension
 define corner_view
-$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(VIEW_INPUTS) $(VIEW_LIBS_$(1))
-	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEWS_DIR=$(VIEWS_DIR) \
-	  $(PNR_RUN) -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
+$(2)/$(DESIGN)_$(1).lib: $(VIEW_INPUTS) $(VIEW_LIBS_$(1)) $(3).def
+	@mkdir -p $(2)
+	VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEWS_DIR=$(2) VIEW_LAYOUT=$(3) \
+	  $(PNR_RUN) -log $(2)/$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(2)/$(1).log; exit 1; }
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner))))
 
+# $(1) views folder, $(2) layout files without their extension
+define layout_views
+	cp $(2).gds $(1)/$(DESIGN).gds
+	cp $(2).v $(1)/$(DESIGN).v
+	cp $(2)_slow.spef $(1)/$(DESIGN)_slow.spef
+	cp $(2).spef $(1)/$(DESIGN)_typ.spef
+	cp $(2)_fast.spef $(1)/$(DESIGN)_fast.spef
+	cp constraints/func.sdc $(1)/$(DESIGN)_func.sdc
+	cp constraints/shift.sdc $(1)/$(DESIGN)_shift.sdc
+	@ls -l $(1)
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner),$(VIEWS_DIR),$(FLOW_DIR)/final)))
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(FLOW_DIR)/final.gds
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(FLOW_DIR)/final_slow.spef $(VIEWS_DIR)/$(DESIGN)_slow.spef
-	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN)_typ.spef
-	cp $(FLOW_DIR)/final_fast.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef
-	cp constraints/func.sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc
-	cp constraints/shift.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
-	@ls -l $(VIEWS_DIR)
+	$(call layout_views,$(VIEWS_DIR),$(FLOW_DIR)/final)
 
 # Sign-off: timing between layouts, the whole run, and the project's own checks
 signoff_timing: $(FLOW_DIR)/final.gds
@@ -272,7 +278,7 @@ signoff_timing: $(FLOW_DIR)/final.gds
 # The whole run from a clean checkout: the project's checks first, then every check of the command.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW_DIR)/final.gds model_test reset_xcheck check_floorplan check_spares check_clocks scan_shift
+signoff: $(FLOW_DIR)/final.gds model_test reset_xcheck pin_checks check_floorplan check_spares check_clocks scan_shift
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 
 # Floorplan and scan targets on the placed design
@@ -305,7 +311,7 @@ function:
 
 # Continuous integration: function, the flow through routing, the project's own checks, constraints and equivalence
 check: model_test reset_xcheck test_reset_xcheck pin_checks test_pin_checks function gds check_floorplan test_check_floorplan check_spares test_check_spares check_clocks test_check_clocks \
-       scan_shift test_scan_shift early signoff_timing equivalence equivalence_routed
+       scan_shift test_scan_shift early signoff_timing equivalence equivalence_routed check_a1
 	@echo "check: all steps passed"
 
 clean:

@@ -55,3 +55,27 @@ $(A1_LAYOUT_DIR)/final.gds: $(A1_LAYOUT_DIR)/final.def flow/gds.py $(CELL_GDS)
 A1_SIGNOFF_CHECKS ?= frozen,placement,macros,grid,antenna
 a1_signoff_layout: $(A1_LAYOUT_DIR)/final.gds
 	signoff run signoff/cpm_rx_a1.toml --only $(A1_SIGNOFF_CHECKS) --out $(A1_ECO_DIR)/so
+
+# A1's RTL synthesized as A0's was, which sign-off's equivalence check compares with the ECO's netlist
+A1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/a1/design.json"))["files"]))')
+.PHONY: a1_synth
+a1_synth: a1_rtl
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(A1_LAYOUT_DIR)/synth RTL_FILES="$(A1_RTL_FILES)"
+
+# The respin's views, from its ECO's layout
+A1_VIEWS_DIR := $(BUILD)/views_a1
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner),$(A1_VIEWS_DIR),$(A1_LAYOUT_DIR)/final)))
+.PHONY: views_a1
+views_a1: $(foreach corner,$(VIEW_CORNERS),$(A1_VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(A1_LAYOUT_DIR)/final.gds
+	$(call layout_views,$(A1_VIEWS_DIR),$(A1_LAYOUT_DIR)/final)
+
+# The respin's whole run: its sources, synthesis and layout, the project's checks of the ECO, then every sign-off check
+.PHONY: signoff_a1
+signoff_a1: a1_rtl a1_tb a1_synth a1_gds xor_front_end equivalence_routed_a1
+	$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(A1_LAYOUT_DIR)/final.def SCAN_DIR=$(A1_LAYOUT_DIR)/scansim
+	signoff run signoff/cpm_rx_a1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpm_rx_a1
+
+# Continuous integration of the respin: its function checks, the ECO, its equivalence and the front-end XOR
+.PHONY: check_a1
+check_a1: a1_rtl a1_tb a1_gds equivalence_routed_a1 xor_front_end test_xor_front_end
+	signoff run signoff/cpm_rx_a1.toml --only lock,design,bench --out $(BUILD)/signoff/function_a1

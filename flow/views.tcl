@@ -10,7 +10,7 @@ foreach lef $::env(MACRO_LEFS) {
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
-read_db $::env(FLOW_DIR)/final.odb
+read_db $::env(VIEW_LAYOUT).odb
 
 # Constraints without the driving cell, which names the slow library and would go into every arc of the model
 set source [open $::env(FUNC_SDC)]
@@ -27,9 +27,9 @@ set ::clock_tree_built 1
 read_sdc $directory/$::env(DESIGN)_model_$corner.sdc
 set_propagated_clock [all_clocks]
 if {$corner eq "typ"} {
-  read_spef $::env(FLOW_DIR)/final.spef
+  read_spef $::env(VIEW_LAYOUT).spef
 } else {
-  read_spef $::env(FLOW_DIR)/final_$corner.spef
+  read_spef $::env(VIEW_LAYOUT)_$corner.spef
 }
 
 write_timing_model -library_name $::env(DESIGN)_$corner $directory/$::env(DESIGN)_$corner.lib
