@@ -854,10 +854,18 @@ inner forward start vector  all zeros   32 on state ``START_STATE``
 
 Nothing else at the ports or in the registers changes. The flag is 1 when the final
 iteration's decisions differ from the previous iteration's in at least one bit of the
-burst, and 0 for a burst of one iteration. Its register is a spare scan flop of the lane. The spare groups tie its reset pin high, so the flop has no reset
+burst, and 0 for a burst of one iteration. Its register is a spare scan flop of the lane.
+The spare groups tie its reset pin high, so the flop has no reset
 in the RTL either. None is needed, because the first shift of every final pass clears it
 and the descriptor's kept flop only takes it at the end of that pass. Before a lane's first
 burst the flop is unknown, but nothing reads it then.
+
+A0 does not hold every net that "Decision register and the decision-changed flag"
+promises. Synthesis removed the lane's ``final_shift_seen`` register, which nothing read,
+so "first shift of the final pass" has no net in A0. The ECO rebuilds that register in the
+group's second spare flop, so A1 uses two spare flops a lane, six in all, where the plan
+counted three. The other sources exist in A0 but were built differently in each lane, and
+the ECO finds them by their function (run record r09).
 
 Start state
 ~~~~~~~~~~~

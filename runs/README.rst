@@ -81,3 +81,30 @@ diagnosis and what followed.
      - 0
      - 0 (DRC and LVS pass)
      - 2.198 mm2 of cells, 5.772 mm2 core
+   * - :doc:`r08_bench_gaps`
+     - b40a1e6
+     - testbench and pin checks on the frozen RTL, mutants
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 26 of 30 and 20 of 20 mutants caught at the ports, three more by the pin checks
+   * - :doc:`r10_timing_correlation`
+     - eb069c6
+     - sign-off timing and routing on the ECO's layout
+     - +0.632
+     - 0
+     - +0.093 (fast, both modes)
+     - 0
+     - 0 (router)
+     - 3.743 mm2 with macros, 569 hold buffers added
+   * - :doc:`r09_a1_eco`
+     - 5bf3c87
+     - A1 ECO, equivalence, frozen and layout checks, sign-off slack
+     - +0.635
+     - 0
+     - +0.093 (fast)
+     - 0
+     - 0 (router)
+     - no cell added, moved or resized; 174 nets changed
