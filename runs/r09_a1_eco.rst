@@ -100,13 +100,24 @@ netlist against the state 0 RTL gives::
 
 which is bit 5 of slot 5 of the metric store write.
 
-Not checked
------------
+Later runs
+----------
 
-- Sign-off's ``slack`` was not run on the current A0, so A0's side of the comparison is the flow's
-  own timing, which reads the layout SDC only.
-- Sign-off's ``frozen`` was run for the delivered start state only. State 5 was compared with A0
-  by its DEF (components and nets, as above).
-- ``files.synth`` of ``signoff/cpm_rx_a1.toml`` names a synthesis of the A1 RTL, which no target
-  builds yet, so ``equiv`` cannot run. ``drc``, ``lvs``, ``electrical``, ``power``, ``ir`` and the
-  function checks were not run for A1.
+Sign-off later timed A0 after its ECO hold repair as well (run record r10): +0.632 ns setup and
++0.093 ns hold, so A1 moves setup by +3 ps and hold by nothing. ``make a1_synth`` now builds
+``files.synth``, and sign-off's ``equiv`` and ``rtl`` pass on A1. For start state 5, built in a
+scratch checkout with ``make a1_rtl a1_tb a1_synth a1_gds A1_START_STATE=5``, sign-off's
+``frozen``, ``placement``, ``routing``, ``antenna``, ``equiv`` and ``rtl`` all pass::
+
+    PASS  placement    3 of 3 items passed, 78 s
+    PASS  antenna      1 of 1 items passed, 138 s
+    PASS  equiv        6 of 6 items passed, 173 s
+    PASS  frozen       7 of 7 items passed, 285 s
+    PASS  routing      6 of 6 items passed, 655 s
+    PASS  rtl          7 of 7 items passed, 1379 s
+
+and ``make equivalence_routed_a1 A1_START_STATE=5`` proves it equal to its own RTL copy. The
+delivered A1's whole sign-off runs are recorded in run record r11.
+
+A0 carries no metal fill, only filler cells, which stay as placed, so the ECO has no fill to
+redo. No antenna diode was added: the changed nets pass the antenna rules as routed.
