@@ -71,7 +71,7 @@ views_a1: $(foreach corner,$(VIEW_CORNERS),$(A1_VIEWS_DIR)/$(DESIGN)_$(corner).l
 
 # The respin's whole run: its sources, synthesis and layout, the project's checks of the ECO, then every sign-off check
 .PHONY: signoff_a1
-signoff_a1: a1_rtl a1_tb a1_synth a1_gds xor_front_end equivalence_routed_a1
+signoff_a1: $(FLOW_DIR)/final.gds a1_rtl a1_tb a1_synth a1_gds xor_front_end equivalence_routed_a1
 	$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(A1_LAYOUT_DIR)/final.def SCAN_DIR=$(A1_LAYOUT_DIR)/scansim
 	signoff run signoff/cpm_rx_a1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpm_rx_a1
 

@@ -12,6 +12,24 @@ file mkdir $out_dir
 # A load further than this from its driver is fed through a spare buffer beside the driver.
 set buffer_reach 250.0
 
+# The kit's Liberty allows 8 loads a driver, and sign-off holds every net to it.
+set max_fanout 8
+
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 set changed_nets {}
 set used_cells {}
 
@@ -313,6 +331,9 @@ proc connect_load {net inst pin name} {
     if {[distance $from [location $inst]] > $::buffer_reach} {
       set taps [expr {[info exists ::tap_nets($net)] ? $::tap_nets($net) : "NULL"}]
       if {$taps eq "NULL"} {
+        if {[load_count $net] >= $::max_fanout} {
+          error "a1: [$net getName] already drives $::max_fanout loads, so $name can't tap it"
+        }
         lassign [spare_buffer {*}$from] group buffer
         set taps [wire_gate $group $buffer [list A $net] ${name}_buffered]
         set ::tap_nets($net) $taps
@@ -320,6 +341,9 @@ proc connect_load {net inst pin name} {
       }
       set net $taps
     }
+  }
+  if {[load_count $net] >= $::max_fanout} {
+    error "a1: [$net getName] already drives $::max_fanout loads, so $name can't join it"
   }
   move_pin $inst $pin $net
 }
@@ -395,7 +419,8 @@ proc cone_nets {sources depth} {
 }
 
 # Returns {net polarity}, polarity 1 where the net equals the function and 0 where it is the complement. Among the
-# nets that qualify, the one whose driver lies nearest to the point is taken.
+# nets that qualify, the one whose driver lies nearest to the point is taken, unless it already drives as many loads
+# as its driver may have.
 proc find_function {what sources function point} {
   set candidates [cone_nets [dict values $sources] 16]
   foreach net $candidates {
@@ -422,12 +447,13 @@ proc find_function {what sources function point} {
   }
   set best {}
   foreach net [array names agree] {
-    lappend best [list [distance [location [[driver $net] getInst]] $point] $net $agree($net)]
+    set full [expr {[load_count $net] >= $::max_fanout}]
+    lappend best [list $full [distance [location [[driver $net] getInst]] $point] $net $agree($net)]
   }
   if {[llength $best] == 0} {
     error "a1: no net computes $what"
   }
-  lassign [lindex [lsort -real -index 0 $best] 0] gap net polarity
+  lassign [lindex [lsort -integer -index 0 [lsort -real -index 1 $best]] 0] full gap net polarity
   puts [format "a1: %s is %s%s (%d nets qualify)" $what [expr {$polarity ? "" : "not "}] [$net getName] [llength $best]]
   list $net $polarity
 }
