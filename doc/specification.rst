@@ -544,7 +544,8 @@ over the core. The grid is sized for that as follows.
   no macro pin is further than 20 um from a strap.
 
 Sign-off's static analysis, with the supplies fed over the block's TopMetal1 pins, gives
-1.28 mV (0.11%) on VDD and 1.92 mV (0.16%) on VSS on that workload (run r05).
+1.28 mV (0.11%) on VDD and 1.91 mV (0.16%) on VSS on that workload (run r11, A0 with its
+hold buffers; r05 read the same before them).
 
 Spare cells
 -----------
