@@ -108,3 +108,12 @@ diagnosis and what followed.
      - 0
      - 0 (router)
      - no cell added, moved or resized; 174 nets changed
+   * - :doc:`r11_release_1_0`
+     - 92f55ba (A0), 98ed8f3 (A1)
+     - release sign-off of both revisions from clean checkouts, SIGNOFF PASS
+     - +0.632 (A0), +0.635 (A1)
+     - 0
+     - +0.093 (fast, both modes)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 2.202 mm2 of cells, 5.772 mm2 core, both revisions
