@@ -108,14 +108,13 @@ to the TopMetal1 pins and the block's own grid below them, because the two drops
 rail  chip, down to the pins  block, below the pins   measured in the block
 ====  ======================  ======================  ===========================
 VDD   2%, 24 mV               1%, 12 mV               1.28 mV (0.11%)
-VSS   2%, 24 mV               1%, 12 mV               1.92 mV (0.16%)
+VSS   2%, 24 mV               1%, 12 mV               1.91 mV (0.16%)
 ====  ======================  ======================  ===========================
 
 The measured drops come from sign-off's static analysis on the sustained workload, with
-the supplies fed over the block's TopMetal1 pins, in runs r05 and r07. The block drew
-190.8 mW at the typical corner there, about 159 mA a rail. Those runs read the layout of
-commit abe9112. The grid has not changed since, but the analysis has not been repeated on
-the eb069c6 layout or on A1.
+the supplies fed over the block's TopMetal1 pins, in the release runs of both revisions
+(run record r11): 0.107% (VDD) and 0.159% (VSS) for A0 and for A1 alike. The block drew
+190.8 mW (A0) and 190.1 mW (A1) at the typical corner there, about 159 mA a rail.
 
 Clocks
 ------
@@ -164,10 +163,7 @@ reg_clk    75 register port           fast    0.148 to 0.155   4 ps      4 ps
 =========  =========================  ======  ===============  ========  ========
 
 "Worst" is the largest distance of a port register from the mean. The limit is 300 ps.
-``make check_clocks`` reports other figures (a mean of 1.884 ns and port registers within
-71 ps at the slow corner, 0.831 ns and 18 ps at the fast one), because it extracts the
-layout again in one session with both corners loaded instead of reading the SPEF files
-that sign-off and the views use.
+``make check_clocks`` reads the same SPEF files and reports the same figures for A0.
 
 For the chip's clock tree, each clock pin of the block is a sink that must be reached
 earlier than the chip's own flops by the block's mean insertion delay, so that the chip's
@@ -269,9 +265,9 @@ register and the decision-changed flag"):
   picks the phase class, as in A0. Decoded words can therefore differ from A0's for the
   same input.
 
-The flow's timing of A1 is +0.635 ns setup at the slow corner and +0.093 ns hold at the
-fast corner (run record r09). Sign-off timing, power, IR drop, DRC and LVS had not been run
-on A1 when these notes were written.
+A1 passes sign-off with the release bars (run record r11), with setup slack of +0.635 ns at
+the slow corner, hold slack of +0.093 ns at the fast corner in both modes, 190.1 mW at the typical corner, and the same
+IR drop, DRC and LVS results as A0.
 
 Spare cells after A1
 ~~~~~~~~~~~~~~~~~~~~
@@ -355,7 +351,7 @@ The SDC views source the sign-off command's helper (``/opt/signoff/sdc.tcl``) fo
 registers. Where that helper is not installed, the reference has to be replaced by the
 insertion delays of the clock table.
 
-The Makefile has no views target for A1. ``make a1`` writes A1's database, DEF, netlists
-and SPEF for each corner to ``build/a1``, and ``make a1_gds`` adds its GDS there. A1's
-pins and outline equal A0's, but its LEF, whose obstructions follow the routing, and its
-timing models have to be written from A1's own database and SPEF files.
+``make views_a1`` writes the same set of files for A1 to ``build/views_a1``, from the
+respin's layout in ``build/a1`` (``make a1 a1_gds``). A1's pins and outline equal A0's, but
+its LEF obstructions follow its routing, and its timing models come from its own SPEF
+files.
