@@ -16,6 +16,10 @@ STATES = 8
 # Inner start state that the delivered A1 is wired for (specification, "Respin A1")
 A1_START_STATE = 0
 
+# Outer start offset of A2 on the encoder's start state (specification, "Respin A2")
+OUTER_START_OFFSET = 32
+OUTER_START_STATE = 0
+
 # Symbols in branch order, with their Gray bits (b1, b0)
 SYMBOLS = (-3, -1, 1, 3)
 SYMBOL_BITS = {-3: (0, 0), -1: (0, 1), 1: (1, 1), 3: (1, 0)}
@@ -255,17 +259,22 @@ def forward_recursion(gammas, sections, start=0, track=False):
     return _recursion(gammas, sections, start, False, track)
 
 
-def backward_recursion(gammas, sections, track=False):
-    """beta recursion from beta[M-1] = 0 over gammas (..., M, B)."""
-    return _recursion(gammas, sections, 0, True, track)
+def backward_recursion(gammas, sections, track=False, start=0):
+    """beta recursion from beta[M-1] = start (zeros) over gammas (..., M, B)."""
+    return _recursion(gammas, sections, start, True, track)
 
 
-def start_vector(start_state=None):
-    """Inner forward start: zeros in A0, 32 on one state in A1."""
+def start_vector(start_state=None, offset=START_OFFSET):
+    """Forward start: zeros, or an offset on one state (A1's inner, A2's outer)."""
     vector = np.zeros(STATES, dtype=np.int64)
     if start_state is not None:
-        vector[start_state] = START_OFFSET
+        vector[start_state] = offset
     return vector
+
+
+def outer_start_vector(outer_start=None):
+    """Outer forward start: zeros in A0 and A1, 32 on state 0 in A2."""
+    return start_vector(outer_start, OUTER_START_OFFSET)
 
 
 # Extrinsic output
@@ -351,18 +360,24 @@ def inner_backward(forward, start_parity):
     return InnerPass(gammas, forward.priors, forward.alpha, beta, extrinsic)
 
 
-def outer_forward(priors):
-    """Outer forward pass over the real steps; priors[k] is llr_io at pi(k)."""
+def outer_forward(priors, outer_start=None):
+    """Outer forward pass over the real steps; priors[k] is llr_io at pi(k).
+
+    outer_start is the state that A2's start offset favours, None for equal metrics.
+    """
     gammas = outer_branch_metrics(priors)
-    recursion = forward_recursion(gammas, [OUTER] * len(gammas))
+    recursion = forward_recursion(gammas, [OUTER] * len(gammas), outer_start_vector(outer_start))
     return OuterPass(gammas, sat(np.asarray(priors), OUTER_PRIOR_CLIP), recursion.vectors)
 
 
-def outer_backward(forward):
-    """Outer backward pass. extrinsic[k] = (e1, e2) goes to llr_oi at pi(k)."""
+def outer_backward(forward, backward_start=0):
+    """Outer backward pass. extrinsic[k] = (e1, e2) goes to llr_oi at pi(k).
+
+    backward_start is only for tests of a wrong design, the block starts from zeros.
+    """
     gammas = forward.gammas
     steps = len(gammas)
-    beta = backward_recursion(gammas, [OUTER] * steps).vectors
+    beta = backward_recursion(gammas, [OUTER] * steps, start=backward_start).vectors
     sources = np.broadcast_to(OUTER.source, gammas.shape)
     targets = np.broadcast_to(OUTER.target, gammas.shape)
     totals = branch_totals(forward.alpha, beta, gammas, sources, targets)
@@ -405,12 +420,15 @@ def pack_words(bits):
     return words
 
 
-def decode(samples, config, start_state=None, changed_flag=False, trace=False):
+def decode(samples, config, start_state=None, changed_flag=False, trace=False, outer_start=None,
+           outer_backward_start=0):
     """Decode one burst of (i, q) samples under a Config.
 
     start_state selects the A1 start offset of the inner forward pass, and
     changed_flag computes the A1 decision-changed flag. Both are off in A0.
-    trace keeps the observations and every pass for unit tests.
+    outer_start selects A2's start offset of the outer forward pass (OUTER_START_STATE
+    in A2, None before). outer_backward_start is a start vector of the outer backward
+    pass for tests of a wrong design. trace keeps the observations and every pass.
     """
     observations = filter(samples, config)
     count = len(observations)
@@ -424,7 +442,7 @@ def decode(samples, config, start_state=None, changed_flag=False, trace=False):
         priors = to_inner if iteration else np.zeros_like(to_inner)
         forward = inner_forward(observations, priors, config.start_parity, start_state)
         inner = inner_backward(forward, config.start_parity)
-        outer = outer_backward(outer_forward(inner.extrinsic[positions]))
+        outer = outer_backward(outer_forward(inner.extrinsic[positions], outer_start), outer_backward_start)
         to_inner = np.zeros_like(to_inner)
         to_inner[positions] = outer.extrinsic
         history.append(outer.decisions)
