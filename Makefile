@@ -321,4 +321,6 @@ include verify.mk
 include tools/reset_xcheck.mk
 include tools/pin_checks.mk
 include eco/a1.mk
+include eco/a2.mk
 include eco/a1/a1.mk
+include eco/a2/a2.mk
