@@ -71,3 +71,19 @@ equivalence_routed_a1: a1
 	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e 's|@THREADS@|$(A1_THREADS)|' -e '/^hints:/d' \
 	  tools/eqcheck.yaml.in > $(A1_EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(A1_EQUIVALENCE_DIR)) && eqcheck --config job.yaml
+
+# Equivalence of A2's routed netlist with the A2 RTL, as for A0 and A1
+A2_EQUIVALENCE_DIR = $(A2_ECO_DIR)/equivalence
+A2_EQUIVALENCE_RTL = $(patsubst rtl/%,$(A2_EQUIVALENCE_DIR)/design/rtl/%,$(RTL_FILES))
+
+.PHONY: equivalence_routed_a2
+equivalence_routed_a2: a2
+	rm -rf $(A2_EQUIVALENCE_DIR)
+	mkdir -p $(A2_EQUIVALENCE_DIR)/inputs
+	$(call a2_rtl_copy,$(A2_EQUIVALENCE_DIR)/design)
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --threads $(A2_THREADS) --remove-port scan_out \
+	  -o $(A2_EQUIVALENCE_DIR)/inputs/ref.v $(A2_EQUIVALENCE_RTL) > $(A2_EQUIVALENCE_DIR)/ref.log 2>&1
+	python3 scripts/strip_ports.py --port scan_out $(A2_LAYOUT_DIR)/final.v > $(A2_EQUIVALENCE_DIR)/inputs/net.v
+	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e 's|@THREADS@|$(A2_THREADS)|' -e '/^hints:/d' \
+	  tools/eqcheck.yaml.in > $(A2_EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(A2_EQUIVALENCE_DIR)) && eqcheck --config job.yaml
