@@ -236,41 +236,6 @@ test_xor_front_end:
 	@rm -f $(XOR_DIR)/activ_moved.gds $(XOR_DIR)/nwell_dropped.gds
 	@echo "test_xor_front_end: PASS, the moved shape, the dropped layer, the renamed top and the missing file are caught"
 
-# Hand-off views, each timing corner written in a session of its own
-# With several corners loaded, a timing model of the fast corner takes the slow corner's delays.
-TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-MACRO_TYP_LIBS := $(foreach macro,$(MACROS),$(BUILD)/kit/$(macro)_typ_1p20V_25C.lib)
-VIEWS_DIR := $(BUILD)/views
-VIEW_CORNERS := slow typ fast
-VIEW_LIBS_slow := $(SLOW_LIB) $(MACRO_SLOW_LIBS)
-VIEW_LIBS_typ := $(TYP_LIB) $(MACRO_TYP_LIBS)
-VIEW_LIBS_fast := $(FAST_LIB) $(MACRO_FAST_LIBS)
-VIEW_INPUTS := flow/views.tcl $(FUNC_SDC) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
-
-# $(1) corner, $(2) views folder, $(3) layout files without their extension
-define corner_view
-$(2)/$(DESIGN)_$(1).lib: $(VIEW_INPUTS) $(VIEW_LIBS_$(1)) $(3).def
-	@mkdir -p $(2)
-	VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEWS_DIR=$(2) VIEW_LAYOUT=$(3) \
-	  $(PNR_RUN) -log $(2)/$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(2)/$(1).log; exit 1; }
-endef
-
-# $(1) views folder, $(2) layout files without their extension
-define layout_views
-	cp $(2).gds $(1)/$(DESIGN).gds
-	cp $(2).v $(1)/$(DESIGN).v
-	cp $(2)_slow.spef $(1)/$(DESIGN)_slow.spef
-	cp $(2).spef $(1)/$(DESIGN)_typ.spef
-	cp $(2)_fast.spef $(1)/$(DESIGN)_fast.spef
-	cp constraints/func.sdc $(1)/$(DESIGN)_func.sdc
-	cp constraints/shift.sdc $(1)/$(DESIGN)_shift.sdc
-	@ls -l $(1)
-endef
-
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner),$(VIEWS_DIR),$(FLOW_DIR)/final)))
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(FLOW_DIR)/final.gds
-	$(call layout_views,$(VIEWS_DIR),$(FLOW_DIR)/final)
-
 # Sign-off: timing between layouts, the whole run, and the project's own checks
 signoff_timing: $(FLOW_DIR)/final.gds
 	signoff run signoff/$(DESIGN).toml --only slack,electrical --out $(BUILD)/signoff/timing
@@ -324,3 +289,4 @@ include eco/a1.mk
 include eco/a2.mk
 include eco/a1/a1.mk
 include eco/a2/a2.mk
+include views.mk

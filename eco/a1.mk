@@ -62,13 +62,6 @@ A1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("e
 a1_synth: a1_rtl
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(A1_LAYOUT_DIR)/synth RTL_FILES="$(A1_RTL_FILES)"
 
-# The respin's views, from its ECO's layout
-A1_VIEWS_DIR := $(BUILD)/views_a1
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner),$(A1_VIEWS_DIR),$(A1_LAYOUT_DIR)/final)))
-.PHONY: views_a1
-views_a1: $(foreach corner,$(VIEW_CORNERS),$(A1_VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(A1_LAYOUT_DIR)/final.gds
-	$(call layout_views,$(A1_VIEWS_DIR),$(A1_LAYOUT_DIR)/final)
-
 # The respin's whole run: its sources, synthesis and layout, the project's checks of the ECO, then every sign-off check
 .PHONY: signoff_a1
 signoff_a1: $(FLOW_DIR)/final.gds a1_rtl a1_tb a1_synth a1_gds xor_front_end equivalence_routed_a1
