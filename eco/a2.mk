@@ -93,10 +93,16 @@ test_spare_usage: $(A1_LAYOUT_DIR)/final.def
 	  || { echo "test_spare_usage: FAIL, the cells in use were not named"; exit 1; }
 	@echo "test_spare_usage: PASS, spare cells in use before the first respin and freed later are caught"
 
+# Clock arrival at the port registers of A2, as check_clocks reads A0's
+.PHONY: check_clocks_a2
+check_clocks_a2: $(A2_LAYOUT_DIR)/final.def
+	CHECK_ODB=$(A2_LAYOUT_DIR)/final.odb CHECK_SPEF=$(A2_LAYOUT_DIR)/final $(PNR_RUN) -log $(A2_ECO_DIR)/check_clocks.log \
+	  scripts/check_clocks.tcl > /dev/null 2>&1; status=$$?; grep -E "^(clk|reg_clk|FAIL|clocks:)" $(A2_ECO_DIR)/check_clocks.log; exit $$status
+
 # The respin's whole run: its sources, synthesis and layout, the project's checks of the ECO, then every sign-off check
 .PHONY: signoff_a2 check_a2
 signoff_a2: $(FLOW_DIR)/final.gds a2_rtl a2_tb a2_synth a2_gds xor_front_end_a2 test_xor_front_end_a2 equivalence_routed_a2 \
-            spare_usage test_spare_usage
+            spare_usage test_spare_usage check_clocks_a2
 	$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(A2_LAYOUT_DIR)/final.def SCAN_DIR=$(A2_LAYOUT_DIR)/scansim
 	signoff run signoff/cpm_rx_a2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpm_rx_a2
 
@@ -110,3 +116,4 @@ GAIN_PROCESSES := 7
 gain_table:
 	@mkdir -p $(BUILD)
 	python3 -m model.gain --processes $(GAIN_PROCESSES) --out $(BUILD)/gain_table.rst
+	python3 -m model.gain --differences --processes $(GAIN_PROCESSES) --out $(BUILD)/gain_differences.rst
