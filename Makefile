@@ -276,7 +276,7 @@ function:
 
 # Continuous integration: function, the flow through routing, the project's own checks, constraints and equivalence
 check: model_test reset_xcheck test_reset_xcheck pin_checks test_pin_checks function gds check_floorplan test_check_floorplan check_spares test_check_spares check_clocks test_check_clocks \
-       scan_shift test_scan_shift early signoff_timing equivalence equivalence_routed check_a1
+       scan_shift test_scan_shift early signoff_timing equivalence equivalence_routed check_a1 check_a2
 	@echo "check: all steps passed"
 
 clean:
@@ -289,4 +289,5 @@ include eco/a1.mk
 include eco/a2.mk
 include eco/a1/a1.mk
 include eco/a2/a2.mk
+include eco/a2/bench.mk
 include views.mk

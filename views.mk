@@ -149,3 +149,7 @@ test_check_views:
 	  || { echo "test_check_views: FAIL, the missing view was not named"; exit 1; }
 	@echo "test_check_views: PASS, the other layout, the helper, the two-corner fast model, the moved pin, the TopMetal2 shape" \
 	  "and the missing views are caught"
+
+# Views of the three revisions and their checks, for a release; the layouts must be built first
+.PHONY: release_views
+release_views: views views_a1 views_a2 check_views check_views_a1 check_views_a2 test_check_views

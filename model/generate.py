@@ -110,10 +110,11 @@ class Case:
     def add_burst(self, symbols, config, esn0_db=12.0, alternative=None):
         self.add_lines(self.cpm(symbols, config, esn0_db), config, alternative=alternative)
 
-    def expectations(self, start_state=None, changed_flag=False):
+    def expectations(self, start_state=None, changed_flag=False, outer_start=None):
         """Per record: first line, N, error, words and flags under both configs; and the counts.
 
-        start_state and changed_flag are the receiver's A1 options, off for A0.
+        start_state and changed_flag are the receiver's A1 options, off for A0, and
+        outer_start is A2's option, off for A0 and A1.
         """
         lines = [line for record in self.records for line in record.lines]
         framing = frame(lines)
@@ -134,7 +135,8 @@ class Case:
                 n, error = burst.n, burst.error
                 for slot, index in enumerate((record.config, record.alternative)):
                     if index is not None:
-                        result = decode(burst.samples, self.config(index), start_state, changed_flag)
+                        result = decode(burst.samples, self.config(index), start_state, changed_flag,
+                                        outer_start=outer_start)
                         assert result.n == n
                         words[slot] = result.words
                         flags |= result.changed << slot
@@ -142,8 +144,8 @@ class Case:
             first = end
         return results, framing
 
-    def write(self, root=CASES, start_state=None, changed_flag=False):
-        results, framing = self.expectations(start_state, changed_flag)
+    def write(self, root=CASES, start_state=None, changed_flag=False, outer_start=None):
+        results, framing = self.expectations(start_state, changed_flag, outer_start)
         directory = Path(root) / self.name
         directory.mkdir(parents=True, exist_ok=True)
         lines = [line for record in self.records for line in record.lines]

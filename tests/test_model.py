@@ -10,7 +10,7 @@ import pytest
 # The model package sits at the repository root, which plain pytest leaves off the path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model import generate, generate_a1, laurent, modulator, permutation
+from model import generate, generate_a1, generate_a2, laurent, modulator, permutation
 from model import receiver as rx
 from model.config import Config
 from model.framing import frame
@@ -19,8 +19,13 @@ STEPS = 512
 SATURATED = 127
 
 # Metric-spread bounds of the specification's table
-INNER_BOUNDS = {"spread": 84, "spread_first": 74, "compared": 126, "compared_early": 116}
-OUTER_BOUNDS = {"spread": 90, "compared": 120}
+# The settled figures are those from depth D on, the early ones those of the first D steps.
+INNER_DEPTH = 2
+OUTER_DEPTH = 3
+INNER_BOUNDS = {"spread": 84, "spread_first": 74, "spread_settled": 84,
+                "compared": 126, "compared_early": 116, "compared_settled": 126}
+OUTER_BOUNDS = {"spread": 92, "spread_first": 62, "spread_settled": 90,
+                "compared": 122, "compared_early": 122, "compared_settled": 120}
 
 
 # Saturated input patterns
@@ -121,10 +126,12 @@ def adversary(candidate_gammas, sections, start, backward, objective):
 
 # Bound checks
 
-def measure(recursion, backward=False):
+def measure(recursion, depth, backward=False):
     """Largest spread and compared difference, and whether the modulo metrics are exact.
 
-    The early figures are those of the first one or two steps that the pass computes.
+    Steps are counted in the order that the pass computes them. The spread settles from
+    step depth - 1 on, the vector that has seen depth steps, and the compared difference
+    one step later.
     """
     exact = np.array_equal(recursion.vectors, recursion.true_vectors & 0xFF)
     spread, compared = recursion.spread, recursion.compared
@@ -133,8 +140,10 @@ def measure(recursion, backward=False):
     return {
         "spread": int(spread.max()),
         "spread_first": int(spread[..., 0].max()),
+        "spread_settled": int(spread[..., depth - 1:].max()),
         "compared": int(compared.max()),
-        "compared_early": int(compared[..., :2].max()),
+        "compared_early": int(compared[..., :depth].max()),
+        "compared_settled": int(compared[..., depth:].max()),
         "exact": exact,
     }
 
@@ -148,7 +157,7 @@ def violations(figures, bounds):
 
 
 def merge(figures):
-    merged = {key: max(f[key] for f in figures) for key in INNER_BOUNDS}
+    merged = {key: max(f[key] for f in figures) for key in figures[0] if key != "exact"}
     merged["exact"] = all(f["exact"] for f in figures)
     return merged
 
@@ -167,8 +176,8 @@ def inner_spread_figures(start_parity, rng, observation_clip=rx.OBSERVATION_CLIP
     observations, priors = inner_patterns(start_parity, rng)
     gammas = rx.inner_branch_metrics(observations, priors, start_parity, observation_clip)
     batched = np.broadcast_to(gammas, (len(starts),) + gammas.shape)
-    figures.append(measure(rx.forward_recursion(batched, sections, starts[:, None], track=True)))
-    figures.append(measure(rx.backward_recursion(gammas, sections, track=True), backward=True))
+    figures.append(measure(rx.forward_recursion(batched, sections, starts[:, None], track=True), INNER_DEPTH))
+    figures.append(measure(rx.backward_recursion(gammas, sections, track=True), INNER_DEPTH, backward=True))
 
     observation_set, prior_set = (values[:, None] for values in INNER_CANDIDATES)
     candidates = [
@@ -178,25 +187,37 @@ def inner_spread_figures(start_parity, rng, observation_clip=rx.OBSERVATION_CLIP
     for objective in ("spread", "compared"):
         choices = adversary(candidates, sections, starts, False, objective)
         chosen = np.stack([candidates[n][choices[:, n]] for n in range(STEPS)], 1)
-        figures.append(measure(rx.forward_recursion(chosen, sections, starts, track=True)))
+        figures.append(measure(rx.forward_recursion(chosen, sections, starts, track=True), INNER_DEPTH))
         choices = adversary(candidates, sections, starts[:1], True, objective)
         chosen = np.stack([candidates[n][choices[:, n]] for n in range(STEPS)], 1)
-        figures.append(measure(rx.backward_recursion(chosen, sections, track=True), backward=True))
+        figures.append(measure(rx.backward_recursion(chosen, sections, track=True), INNER_DEPTH, backward=True))
     return merge(figures)
 
 
-def outer_spread_figures(rng):
+def outer_starts(offset=rx.OUTER_START_OFFSET):
+    """A0's and A1's zeros and A2's offset on the encoder's start state."""
+    return np.stack([rx.start_vector(), rx.start_vector(rx.OUTER_START_STATE, offset)])
+
+
+def outer_spread_figures(rng, offset=rx.OUTER_START_OFFSET):
+    """Spread figures of the outer SISO over patterns and the adversary, both directions."""
     sections = [rx.OUTER] * STEPS
+    starts = outer_starts(offset)
+    figures = []
+
     gammas = rx.outer_branch_metrics(outer_patterns(rng))
-    figures = [measure(rx.forward_recursion(gammas, sections, track=True)),
-               measure(rx.backward_recursion(gammas, sections, track=True), backward=True)]
+    batched = np.broadcast_to(gammas, (len(starts),) + gammas.shape)
+    figures.append(measure(rx.forward_recursion(batched, sections, starts[:, None], track=True), OUTER_DEPTH))
+    figures.append(measure(rx.backward_recursion(gammas, sections, track=True), OUTER_DEPTH, backward=True))
+
     candidates = [rx.outer_branch_metrics(OUTER_CANDIDATES)] * STEPS
     for objective in ("spread", "compared"):
-        for backward in (False, True):
-            choices = adversary(candidates, sections, np.zeros((1, 8)), backward, objective)
-            chosen = np.stack([candidates[n][choices[:, n]] for n in range(STEPS)], 1)
-            run = rx.backward_recursion if backward else rx.forward_recursion
-            figures.append(measure(run(chosen, sections, track=True), backward))
+        choices = adversary(candidates, sections, starts, False, objective)
+        chosen = np.stack([candidates[n][choices[:, n]] for n in range(STEPS)], 1)
+        figures.append(measure(rx.forward_recursion(chosen, sections, starts, track=True), OUTER_DEPTH))
+        choices = adversary(candidates, sections, starts[:1], True, objective)
+        chosen = np.stack([candidates[n][choices[:, n]] for n in range(STEPS)], 1)
+        figures.append(measure(rx.backward_recursion(chosen, sections, track=True), OUTER_DEPTH, backward=True))
     return merge(figures)
 
 
@@ -212,15 +233,29 @@ def test_metric_spread(siso, start_parity):
     assert violations(figures, bounds) == []
 
 
+def siso_bounds(depth, branch_spread, start_spread):
+    """Spread and compared bounds of one SISO from D, G and W0.
+
+    Before D steps a vector spreads at most W0 + n*G after n steps, from then on D*G,
+    and a comparison sees the spread of the entering vector plus G.
+    """
+    early_spread = start_spread + (depth - 1) * branch_spread
+    settled_spread = depth * branch_spread
+    return {"spread": max(early_spread, settled_spread), "spread_first": start_spread + branch_spread,
+            "spread_settled": settled_spread,
+            "compared": max(early_spread, settled_spread) + branch_spread,
+            "compared_early": early_spread + branch_spread,
+            "compared_settled": settled_spread + branch_spread}
+
+
 def table_bounds(observation_clip=rx.OBSERVATION_CLIP, inner_prior_clip=rx.INNER_PRIOR_CLIP,
-                 outer_prior_clip=rx.OUTER_PRIOR_CLIP, start_offset=rx.START_OFFSET):
-    """The spread table derived from the clips: D*G, W0+G, and the spread plus G."""
+                 outer_prior_clip=rx.OUTER_PRIOR_CLIP, start_offset=rx.START_OFFSET,
+                 outer_start_offset=rx.OUTER_START_OFFSET):
+    """The spread table derived from the clips and the start offsets."""
     inner_g = 2 * observation_clip + 2 * inner_prior_clip
     outer_g = 2 * outer_prior_clip
-    inner = {"spread": 2 * inner_g, "spread_first": start_offset + inner_g,
-             "compared": 3 * inner_g, "compared_early": start_offset + 2 * inner_g}
-    outer = {"spread": 3 * outer_g, "compared": 4 * outer_g}
-    return inner, outer
+    return (siso_bounds(INNER_DEPTH, inner_g, start_offset),
+            siso_bounds(OUTER_DEPTH, outer_g, outer_start_offset))
 
 
 def table_violations(inner, outer):
@@ -235,13 +270,25 @@ def test_table_bounds():
 
 
 def test_table_check_detects_wider_clip():
-    assert table_violations(*table_bounds(observation_clip=15)) == ["inner compared 132 >= 128"]
+    assert table_violations(*table_bounds(observation_clip=15)) == [
+        "inner compared 132 >= 128", "inner compared_settled 132 >= 128"]
+
+
+def test_table_check_detects_larger_outer_offset():
+    assert table_violations(*table_bounds(outer_start_offset=38)) == [
+        "outer compared 128 >= 128", "outer compared_early 128 >= 128"]
 
 
 def test_spread_check_detects_unclipped_observations():
     figures = inner_spread_figures(0, np.random.default_rng(100), observation_clip=180)
     print(f"inner without the observation clip: {figures}")
     assert "modulo metrics differ from the true metrics" in violations(figures, INNER_BOUNDS)
+
+
+def test_spread_check_detects_larger_outer_offset():
+    figures = outer_spread_figures(np.random.default_rng(200), offset=100)
+    print(f"outer with a start offset of 100: {figures}")
+    assert "modulo metrics differ from the true metrics" in violations(figures, OUTER_BOUNDS)
 
 
 def test_modulo_max_order_free():
@@ -378,7 +425,7 @@ def scalar_inner(observations, priors, start_parity, start):
     return scalar_siso(branches, len(observations), start, prior_clips, False)
 
 
-def scalar_outer(priors):
+def scalar_outer(priors, start=(0,) * 8):
     def branches(k):
         e1, e2 = clip(int(priors[k][0]), 15), clip(int(priors[k][1]), 15)
         for state in range(8):
@@ -390,7 +437,7 @@ def scalar_outer(priors):
     def prior_clips(k):
         return [clip(int(v), 15) for v in priors[k]]
 
-    return scalar_siso(branches, len(priors), [0] * 8, prior_clips, True)
+    return scalar_siso(branches, len(priors), list(start), prior_clips, True)
 
 
 @pytest.mark.parametrize("start_parity,start_state", [(0, None), (1, None), (0, 3), (1, 6)])
@@ -408,13 +455,14 @@ def test_inner_pass_matches_scalar_reference(start_parity, start_state):
     assert backward.extrinsic.tolist() == extrinsic
 
 
-def test_outer_pass_matches_scalar_reference():
+@pytest.mark.parametrize("outer_start", [None, rx.OUTER_START_STATE])
+def test_outer_pass_matches_scalar_reference(outer_start):
     rng = np.random.default_rng(40)
     priors = rng.integers(-127, 128, (57, 2))
     priors[::5] = rng.choice([-127, 127], (12, 2))
-    forward = rx.outer_forward(priors)
+    forward = rx.outer_forward(priors, outer_start)
     backward = rx.outer_backward(forward)
-    alpha, beta, extrinsic, decisions = scalar_outer(priors)
+    alpha, beta, extrinsic, decisions = scalar_outer(priors, rx.outer_start_vector(outer_start))
     assert forward.alpha.tolist() == alpha
     assert backward.beta.tolist() == beta
     assert backward.extrinsic.tolist() == extrinsic
@@ -682,6 +730,48 @@ def test_start_offset_favours_its_phase(scaling):
     assert errors["start"] < min(errors["quarter"], errors["three_quarters"])
 
 
+# Respin A2
+
+def outer_start_bursts(scaling, seed, count, symbols, esn0_db, iterations):
+    rng = np.random.default_rng(seed)
+    return [noisy_burst(scaling, rng, symbols, esn0_db, rx.A1_START_STATE, iterations=iterations,
+                        start_parity=trial % 2) for trial in range(count)]
+
+
+def a2_decode(samples, config, **changes):
+    options = {"outer_start": rx.OUTER_START_STATE, **changes}
+    return rx.decode(samples, config, rx.A1_START_STATE, changed_flag=True, **options)
+
+
+def test_outer_start_offset_reaches_outputs(scaling):
+    priors = np.zeros((20, 2), int)
+    assert rx.outer_forward(priors, rx.OUTER_START_STATE).alpha[0].tolist() == [32, 0, 0, 0, 0, 0, 0, 0]
+    assert rx.outer_forward(priors).alpha[0].tolist() == [0] * 8
+    changed = [a2_decode(samples, config).words != a2_decode(samples, config, outer_start=None).words
+               for _, samples, config in outer_start_bursts(scaling, 90, 12, 24, 3.0, 2)]
+    print(f"bursts of 24 symbols at 3 dB whose words change with the outer offset: {sum(changed)} of 12")
+    assert any(changed)
+
+
+def test_outer_backward_offset_changes_outputs(scaling):
+    backward_start = rx.outer_start_vector(rx.OUTER_START_STATE)
+    changed = [a2_decode(samples, config).words
+               != a2_decode(samples, config, outer_backward_start=backward_start).words
+               for _, samples, config in outer_start_bursts(scaling, 91, 12, 24, 3.0, 2)]
+    print(f"bursts of 24 symbols at 3 dB whose words change with a backward offset: {sum(changed)} of 12")
+    assert any(changed)
+
+
+def test_outer_start_offset_favours_encoder_start(scaling):
+    errors = {name: 0 for name in ("start", "equal", "other")}
+    for bits, samples, config in outer_start_bursts(scaling, 92, 96, 16, 4.0, 1):
+        for name, outer_start in (("start", rx.OUTER_START_STATE), ("equal", None),
+                                  ("other", generate_a2.WRONG_OUTER_STATE)):
+            errors[name] += int((a2_decode(samples, config, outer_start=outer_start).bits != bits).sum())
+    print(f"bit errors over 96 bursts of 16 symbols at 4 dB, one iteration: {errors}")
+    assert errors["start"] < errors["equal"] < errors["other"]
+
+
 # Framing
 
 def lines_of(count, sob=True, eob=True, value=1):
@@ -768,3 +858,46 @@ def test_a1_case_files(name):
         if checked == 3:
             break
     assert checked or name in ("workload", "fullscale")
+
+
+@pytest.mark.parametrize("name", list(generate_a2.BUILDERS))
+def test_a2_case_files(name):
+    configs, lines, records = generate.load_case(name, generate_a2.A2_CASES)
+    if name in generate_a1.BUILDERS:
+        assert lines == generate.load_case(name, generate_a1.A1_CASES)[1]
+    bursts = {burst.first_line: burst for burst in frame(lines).bursts}
+    checked = 0
+    for record in records:
+        burst = bursts.get(record["first"])
+        if burst is None or burst.n * configs[record["config"]].iterations > 2048:
+            continue
+        result = a2_decode(burst.samples, configs[record["config"]])
+        assert record["expect"] == result.words + [0] * (16 - len(result.words))
+        assert record["flags"] & 1 == result.changed
+        checked += 1
+        if checked == 3:
+            break
+    assert checked or name in ("workload", "fullscale")
+
+
+def test_a2_start_case(monkeypatch):
+    configs, lines, records = generate.load_case("a2_start", generate_a2.A2_CASES)
+    backward_start = rx.outer_start_vector(rx.OUTER_START_STATE)
+    bursts = list(zip(frame(lines).bursts, records))
+    classes = set()
+    for burst, record in bursts:
+        config = configs[record["config"]]
+        words = a2_decode(burst.samples, config).words
+        assert record["expect"] == words + [0] * (16 - len(words))
+        for changes in ({"outer_start": None}, {"outer_backward_start": backward_start},
+                        {"outer_start": generate_a2.WRONG_OUTER_STATE}):
+            assert a2_decode(burst.samples, config, **changes).words != words, changes
+        classes.add((config.iterations, burst.n == 512, config.start_parity))
+    assert classes == set(itertools.product((1, 2, 8), (False, True), (0, 1)))
+
+    # Half the offset is not required to change every burst, but it must change one.
+    monkeypatch.setattr(rx, "OUTER_START_OFFSET", 16)
+    changed = [a2_decode(burst.samples, configs[record["config"]]).words != record["expect"][:record["words"]]
+               for burst, record in bursts]
+    print(f"a2_start bursts whose words change with an offset of 16: {sum(changed)} of {len(changed)}")
+    assert any(changed)

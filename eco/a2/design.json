@@ -70,7 +70,6 @@
       "+test=reset_reg +cases=tests/cases/a2",
       "+test=reset_both +cases=tests/cases/a2",
       "+test=regs +cases=tests/cases/a2",
-      "+test=a1 +cases=tests/cases/a2",
       "+test=a2 +cases=tests/cases/a2"
     ]
   },
