@@ -47,3 +47,39 @@ test_pin_checks:
 	$(call pins_bad_case,llr_clock,rtl/sram_dp_512x16.sv,s/\.A_CLK       (clk)/.A_CLK       (~clk)/,workload,u_port_a_check rises at)
 	$(call pins_bad_case,stage_valid,rtl/outer_siso.sv,/^      stage_valid <= .0;/d,reset_core,is written at edge)
 	@echo "test_pin_checks: PASS, every changed copy is caught"
+
+# Start vector of A2's outer forward passes at the metric store ports, on A2's RTL and testbench
+A2_START_DIR = $(A2_DIR)/start_check
+A2_START_BENCH := tests/pins/cpm_rx_a2_start_tb.sv
+A2_START_SOURCES = sim/kit_cells.sv $(XCHECK_SRAM_MODELS) +incdir+$(A2_DIR)/tb $(A2_DIR)/tb/cpm_rx_tb.sv $(A2_START_BENCH)
+A2_START_RUN = poppy sim -nospecify --timescale 1ns/1ps --top cpm_rx_a2_start_tb --seed 1
+
+# One run of the A2 bench with the checker bound: files list, log
+define a2_start_run
+$(A2_START_RUN) -f $(1) +test=a2 +cases=tests/cases/a2 +period_ns=8 > $(2) 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] || grep -qE '^(START|BENCH) FAIL' $(2) || ! grep -qx 'START PASS' $(2) || ! grep -qx 'BENCH PASS' $(2); then \
+    echo "a2_start_check: FAIL (exit $$status)"; false; fi
+endef
+
+.PHONY: a2_start_check test_a2_start_check
+a2_start_check: a2_rtl a2_tb
+	@mkdir -p $(A2_START_DIR)
+	@printf '%s\n' $(A2_RTL_FILES) $(A2_START_SOURCES) > $(A2_START_DIR)/files.f
+	@$(call a2_start_run,$(A2_START_DIR)/files.f,$(A2_START_DIR)/a2.log) || { grep -E '^(START|BENCH) FAIL' $(A2_START_DIR)/a2.log | head -3; exit 1; }
+	@grep '^START ' $(A2_START_DIR)/a2.log
+
+# Failing case: an offset of 64, which the bench's words do not show, must fail the check.
+test_a2_start_check: a2_tb
+	@mkdir -p $(A2_START_DIR)/bad
+	$(call a2_rtl_copy,$(A2_START_DIR)/bad)
+	sed -i "s/START_OFFSET = 8'd32;/START_OFFSET = 8'd64;/" $(A2_START_DIR)/bad/rtl/outer_siso.sv
+	@grep -q "START_OFFSET = 8'd64;" $(A2_START_DIR)/bad/rtl/outer_siso.sv || { echo "test_a2_start_check: the offset was not changed"; exit 1; }
+	@printf '%s\n' $(patsubst $(A2_DIR)/rtl/%,$(A2_START_DIR)/bad/rtl/%,$(A2_RTL_FILES)) $(A2_START_SOURCES) > $(A2_START_DIR)/bad/files.f
+	@if { $(call a2_start_run,$(A2_START_DIR)/bad/files.f,$(A2_START_DIR)/bad/a2.log); } > /dev/null; then \
+	  echo "test_a2_start_check: FAIL, an offset of 64 passed"; exit 1; fi
+	@grep -m 2 -E '^(START|BENCH) FAIL' $(A2_START_DIR)/bad/a2.log
+	@grep -q 'writes start vector 0000000000000040, expected 0000000000000020' $(A2_START_DIR)/bad/a2.log \
+	  || { echo "test_a2_start_check: FAIL, the offset of 64 was not named"; exit 1; }
+	@grep -qx 'BENCH PASS' $(A2_START_DIR)/bad/a2.log \
+	  && echo "test_a2_start_check: PASS, the offset of 64 is caught, and the bench alone passes it" \
+	  || echo "test_a2_start_check: PASS, the offset of 64 is caught"
