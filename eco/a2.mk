@@ -77,11 +77,11 @@ test_xor_front_end_a2: $(A2_LAYOUT_DIR)/final.gds
 	@rm -f $(XOR_DIR)/a2_poly_moved.gds
 	@echo "test_xor_front_end_a2: PASS, the moved GatPoly shape is caught"
 
-# Spare cells taken by A1 and A2 and those left, with the figures beside the sign-off record
+# Spare cells taken by A1 and A2 and those left, with the figures in runs/spare_cells.csv beside the sign-off record
 SPARE_USAGE = python3 scripts/spare_usage.py --def cpm_rx=$(FLOW_DIR)/final.def --def cpm_rx_a1=$(A1_LAYOUT_DIR)/final.def
 .PHONY: spare_usage test_spare_usage
 spare_usage: $(A2_LAYOUT_DIR)/final.def
-	$(SPARE_USAGE) --def cpm_rx_a2=$(A2_LAYOUT_DIR)/final.def --csv $(A2_ECO_DIR)/spare_cells.csv --groups $(A2_ECO_DIR)/spare_groups.csv
+	$(SPARE_USAGE) --def cpm_rx_a2=$(A2_LAYOUT_DIR)/final.def --csv runs/spare_cells.csv --groups $(A2_ECO_DIR)/spare_groups.csv
 
 # Failing case: A1 read as the first revision, which must use no spare cell, and A0 after it, which frees them
 test_spare_usage: $(A1_LAYOUT_DIR)/final.def

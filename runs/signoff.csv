@@ -27,3 +27,17 @@ cpm_rx_a1,setup_slack_ns,0.63462
 cpm_rx_a1,synth_cells,114381
 cpm_rx_a1,timed_endpoints,74542
 cpm_rx_a1,wire_length_um,6.8557e+06
+cpm_rx_a2,bench_lane_cycles,16681
+cpm_rx_a2,cell_area_um2,2.20235e+06
+cpm_rx_a2,core_area_um2,5.77152e+06
+cpm_rx_a2,die_area_um2,5.88396e+06
+cpm_rx_a2,excepted_endpoints,4890
+cpm_rx_a2,exceptions,21
+cpm_rx_a2,hold_slack_ns,0.092832
+cpm_rx_a2,max_delays_ns,28
+cpm_rx_a2,period_ns,8
+cpm_rx_a2,power_mw,190.105
+cpm_rx_a2,setup_slack_ns,0.63462
+cpm_rx_a2,synth_cells,115366
+cpm_rx_a2,timed_endpoints,74542
+cpm_rx_a2,wire_length_um,6.86029e+06
