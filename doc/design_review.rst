@@ -4,6 +4,8 @@ Design review
 The plan of ``cpm_rx`` was reviewed by reading, before design work, from the requirements
 and the plan alone. Concrete cases were worked through it and its budgets recomputed from
 the kit's LEF and Liberty views. A second reading of the plan added cases S1 to S3. The
+respin A2 was read the same way, from the requirements and its part of the specification,
+with the model to work cases, and added T1 to T4. The
 table keeps every fault that could be shown, the fix that the specification now carries,
 and the test or run that covers it. No requirement was eased.
 
@@ -150,6 +152,38 @@ and the test or run that covers it. No requirement was eased.
        length (80 ns) covers the other side's return to idle.
      - Bench run ``reset_reg`` (the shell reset swept over every cycle of a transfer) and
        ``reset_core``.
+   * - T1
+     - Respin A2. An outer start offset of 48 or 64 decodes every burst of the A2 cases to
+       the same words and flags as 32, so a wrong constant in the RTL patch would pass the
+       bench and the equivalence check, which compares the netlist with that patch. An
+       offset of 64 also breaks the spread bound (``W0 + 3G`` = 154).
+     - medium
+     - None in the design. A checker on each outer SISO's metric store port requires the
+       start vector ``64'h20`` at every forward pass.
+     - ``make a2_start_check``, failing on an offset of 64 (``make test_a2_start_check``).
+   * - T2
+     - Respin A2 puts a spare ``a21o`` in series inside the outer add-compare-select loop
+       of ``state_metric[0][5]``, and its start input comes from a register about 1 mm
+       away through a spare buffer. The plan gave no timing for either path.
+     - medium
+     - None needed. The loop endpoint keeps 1.42 to 1.72 ns of setup slack at the slow
+       corner and 0.40 to 0.52 ns of hold slack at the fast corner, and the start path
+       5.5 ns.
+     - Run record r12, and sign-off ``slack`` of A2.
+   * - T3
+     - The plan described the inverter of the forward direction backwards: a spare
+       inverter is needed where the found net carries ``backward[3]``, not its complement.
+       A build that followed the text would put the offset on backward passes only.
+     - low
+     - Text corrected (specification, "Respin A2"). The script was right.
+     - ``make test_a2_bench``: the fault that reads the direction from stage 4, which
+       moves the offset to the backward passes, fails bench run ``a2``.
+   * - T4
+     - The plan said A2's words differ from A1's mostly in the first bits of a burst, but
+       the model finds the differing bits spread evenly over the burst.
+     - low
+     - Text corrected, the explanation dropped.
+     - ``python3 -m model.gain --differences``.
 
 The reading also went through the following without finding a fault: the four
 sequential passes never put two accesses on one memory port in a cycle and never read an
@@ -158,3 +192,10 @@ position 0; the decode schedule; the resets, the four-phase handshake and the sc
 the add-compare-select loop at about 6.5 ns of 7.75 ns by a gate-delay estimate; the
 3.6 ns output port; hold on the register port, which needs about 2 ns of delay cells.
 Static IR drop could not be checked from the plan, which gave no strap widths.
+
+For A2 the reading also went through the following without finding a fault: the spread
+bound with the new start (62, 92 and 122 at steps 0 to 2, and an exhaustive search of
+four steps that reaches 92), the 10-bit branch totals of the extrinsic output (within 212)
+and the alpha normalisation, raw index 0 as a real step of every burst, the direction in
+stage 3 while ``start`` is high, passes back to back, bursts of one iteration, the start
+parity, hold of the added gate, and the reset values of ``start`` and ``stage_backward``.

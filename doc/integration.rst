@@ -3,15 +3,17 @@ cpm_rx integration notes
 
 ``cpm_rx`` is a flat hard block in IHP SG13G2: the CPM turbo receiver with three decoding
 lanes, 15 SRAM macros and about 115,000 cells, running its core at 125 MHz (``clk``) and
-its register port at 50 MHz (``reg_clk``). Two revisions ship. A0 is the signed-off layout.
-A1 is a metal-only respin of A0 that changes two small pieces of logic inside the lanes. It
-has the same outline, pins, cells, clock tree and scan chains.
+its register port at 50 MHz (``reg_clk``). Three revisions ship. A0 is the signed-off layout.
+A1 is a metal-only respin of A0 that changes two small pieces of logic inside the lanes. A2
+is a metal-only respin of A1 that also starts the outer decoder on the encoder's start
+state. All three have the same outline, pins, cells, clock tree and scan chains.
 
 Every figure here was measured on the layouts themselves. A0 is the layout that the flow
 builds at commit eb069c6. No input of the flow has changed since then, up to commit 5bf3c87,
 at which these notes were written. A1 is the layout that ``make a1 a1_gds`` builds from A0
-at commit 5bf3c87 (run record r09). Each section names the run or script that gave its
-figures.
+at commit 5bf3c87 (run record r09). A2 is the layout that ``make a2 a2_gds`` builds from A1,
+and its figures come from the release run of run record r12. Each section names the run or
+script that gave its figures.
 
 Outline
 -------
@@ -145,7 +147,9 @@ reg_clk    79 flops            fast    0.152, 0.148 to 0.155  as A0
 The SRAM clock pins are reached earlier than the flops on purpose, because the SRAMs'
 inputs have negative setup time (specification, "SRAM read timing"). A1 has the same tree,
 but its new wires add coupling capacitance to some clock nets, which moves the ``clk``
-figures by up to 47 ps.
+figures by up to 47 ps. A2's figures equal A1's within 1 ps at every corner, and its port
+registers are at most 44 ps (slow), 32 ps (typical) and 29 ps (fast) from the mean, as
+A1's are (``scripts/clock_latency.tcl`` and ``make check_clocks_a2`` on A2's layout).
 
 The port registers are the flops that capture from a data input or launch into a data
 output of the sample, output and register interfaces. Their clock arrival, against the mean
@@ -318,40 +322,122 @@ the points that fall on a macro, its halo or 20 um around it are left out. Note 
 ECO found 90 spare output pins covered by A0's wiring on every Metal2 track, so a later
 metal-only change can reach those cells only if it moves other wires.
 
+Respin A2
+---------
+
+A2 changes nothing at the pins or in the register map, and sign-off's frozen check holds
+it to A0's cells, places, layers below Metal1, pins and their order, outline, clock tree and
+ports, as it does A1 (run record r12). The ID register reads the same in all three
+revisions.
+
+A2 keeps both of A1's changes and adds one (specification, "Respin A2"). The outer
+decoder's forward recursion starts every pass with an offset of 32 on state 0, the state
+that the outer encoder starts each burst in, instead of from equal metrics. Nothing sets it,
+and the backward recursion is unchanged. For the same burst and configuration, A2's decoded
+words can therefore differ from A1's, mostly in short bursts at low Es/N0. In the
+specification's comparison, 11 of 600 bursts of 32 symbols at 8 dB Es/N0 decoded
+differently, and none of 600 bursts of 64 or of 128 symbols. Where a burst differs, the
+differing bits lie anywhere in it, about evenly over its four quarters, not only at its
+start. The decision-changed flag of descriptor bit 17 can differ from A1's for the same
+bursts.
+
+A2 passes sign-off with the release bars (run record r12), with setup slack of +0.635 ns
+at the slow corner, hold slack of +0.093 ns at the fast corner in both modes, and
+190.1 mW at the typical corner.
+
+Spare cells after A2
+~~~~~~~~~~~~~~~~~~~~
+
+A2 takes 7 more spare cells, 3 ``a21o_1``, 3 ``buf_2`` and one ``inv_1``, which leaves 3,432
+of the 3,525. ``make spare_usage`` counts them from the three DEFs with the same rule as
+above and writes every group's centre and free cells to ``build/a2_eco/spare_groups.csv``.
+The groups that A2 draws on are listed below. Every other group is as A1 left it.
+
+================  =================  ===========================================
+group             centre x, y (um)   cells taken by A2, and left after it
+================  =================  ===========================================
+spare_grid_106    2,541, 1,572       ``a21o_1`` and ``inv_1`` of lane 0, 23 left
+spare_grid_102    1,397, 1,571       ``buf_2`` of lane 0, 23 left
+spare_grid_42     2,541, 589         ``a21o_1`` of lane 1, 24 left
+spare_grid_58     1,561, 918         ``buf_2`` of lane 1, 24 left
+spare_grid_4      2,542, 99          ``a21o_1`` of lane 2, 24 left
+spare_grid_13     1,563, 262         ``buf_2`` of lane 2, 24 left
+================  =================  ===========================================
+
 Hand-off views
 --------------
 
-``make views`` writes A0's views to ``build/views``. It copies the GDS, netlist, SPEF and
-SDC from the flow, and it writes the LEF and the Liberty models with ``flow/views.tcl``, one
-timing corner a session.
+``make views`` writes A0's views to ``build/views`` from the layout in ``build/flow``,
+``make views_a1`` writes A1's to ``build/views_a1`` and ``make views_a2`` A2's to
+``build/views_a2``. The views are written from a layout as it stands, so the layout must
+be built first (``make gds``, ``make a1 a1_gds``, ``make a2 a2_gds``). Each folder has
+the same files.
 
 .. list-table::
    :header-rows: 1
 
-   * - file in ``build/views``
+   * - file
      - content
    * - ``cpm_rx.gds``
-     - layout with the cells and SRAMs merged in, copied from ``make gds``
+     - layout with the cells and SRAMs merged in
    * - ``cpm_rx.lef``
      - abstract with the pins, the supply pins and the obstructions
    * - ``cpm_rx_slow.lib``, ``cpm_rx_typ.lib``, ``cpm_rx_fast.lib``
-     - timing models, each written from its own corner's SPEF
+     - timing models, each written in a session of its own corner from that corner's SPEF
    * - ``cpm_rx.v``
      - routed netlist
    * - ``cpm_rx_slow.spef``, ``cpm_rx_typ.spef``, ``cpm_rx_fast.spef``
      - parasitics of the routed layout
-   * - ``cpm_rx_func.sdc``, ``cpm_rx_shift.sdc``
-     - constraints of the two modes
+   * - ``cpm_rx_func_slow.sdc``, ``cpm_rx_func_typ.sdc``, ``cpm_rx_func_fast.sdc``
+     - constraints of mode ``func`` at each corner
+   * - ``cpm_rx_shift_slow.sdc`` (and ``typ``, ``fast``)
+     - constraints of mode ``shift`` at each corner
    * - ``cpm_rx_model_slow.sdc`` (and ``typ``, ``fast``)
-     - the functional constraints that each model was written with, without the driving
-       cell
+     - the functional constraints of the corner that its model was written with, without
+       the driving cell
+   * - ``layout.sha256``
+     - hashes of the layout files that the views were written from
 
-The SDC views source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for
-``at_mean_arrival``, which refers the port delays to the mean clock arrival at the
-registers. Where that helper is not installed, the reference has to be replaced by the
-insertion delays of the clock table.
+The port delays of the constraints count from the mean clock arrival at the block's
+registers. The project's own constraints find that reference with a helper of the sign-off
+installation, which a chip team will not have, so the SDC views are written with the
+reference already resolved. Each view names the register whose clock pin arrives nearest
+the mean at its corner (``-reference_pin``), picked in a session of that corner alone, as
+sign-off times each corner. Its header names ``flow/views_sdc.tcl``, the DEF and its
+sha256, and gives the corner's mean insertion delay of each clock, for a chip that times the
+block by its Liberty models. The reference registers of A0 are:
 
-``make views_a1`` writes the same set of files for A1 to ``build/views_a1``, from the
-respin's layout in ``build/a1`` (``make a1 a1_gds``). A1's pins and outline equal A0's, but
-its LEF obstructions follow its routing, and its timing models come from its own SPEF
-files.
+======  ==========================================================  =====================================
+corner  ``clk``                                                     ``reg_clk``
+======  ==========================================================  =====================================
+slow    ``gen_lane[1].u_lane.u_inner.metric_branch[2][1][1][0][2]``  ``u_reg_port.request_level``
+typ     ``gen_lane[1].u_lane.u_inner.tree_maximum[0][8]``            ``u_reg_port.reg_rdata[24]``
+fast    ``gen_lane[1].u_lane.u_lane_ctrl.buffer_cfg[1][136]``        ``u_reg_port.held_addr[5]``
+======  ==========================================================  =====================================
+
+A1 and A2 have other ``clk`` registers, since their new wires move the arrivals by a few
+picoseconds. Each revision's views must therefore be used with its own netlist and SPEF.
+
+``make check_views`` (and ``check_views_a1``, ``check_views_a2``) checks a revision's
+views against its layout:
+
+- Every SDC view is read without the helper on the routed netlist and its corner's SPEF,
+  and every port's setup and hold slack is compared with that of the project's constraints
+  read with the helper, in both modes at all three corners. They must agree within 1 ps.
+  A view that mentions the helper, or whose header names another layout, fails.
+- Every Liberty model is compared with flat timing of the routed layout at its corner,
+  with 0.1 ns input slew and 20 fF output load. Every setup and hold arc of an input and
+  every clock-to-output arc must be present and agree within 10 ps. The 18 inputs that the
+  constraints bound with ``set_max_delay -ignore_clock_latency`` (``rst_n``, ``reg_rst_n``
+  and ``scan_in``) are only checked for the presence of their arcs, since a model cannot
+  hold such a bound.
+- The LEF and GDS must have every pin on the layer and edge that "Pins" gives, the supply
+  pins of "Supply", obstructions on Metal1 to Metal5 and TopMetal1, and no shape on
+  TopMetal2.
+
+On the release layouts the SDC views agree with the constraints to 0.000 ps, and the
+models agree with flat timing within 3.8 ps (typical), 3.0 ps (slow) and 1.4 ps (fast), in
+all three revisions (run record r12). ``make test_check_views`` shows that the check fails
+on A0's SDC views read on A1's layout, on views that still source the helper, on a fast
+model written with the slow corner loaded as well (up to 2.6 ns off), on a LEF and GDS
+with one pin moved to Metal4 and a TopMetal2 shape, and on a missing views folder.

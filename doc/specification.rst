@@ -200,8 +200,8 @@ Branch metrics and the metric-spread bound
 Metrics are kept modulo 256. A maximum of two metrics is taken as ``a`` if
 ``sdiff8(a, b) >= 0`` and ``b`` otherwise, which is the true maximum as long as the two
 true values differ by less than 128. The branch metric inputs are clipped so that this
-holds for every comparison of both SISOs, at both starts (A0's equal metrics and A1's
-start offset of 32 on one state).
+holds for every comparison of both SISOs, at every start (A0's equal metrics, A1's inner
+start offset of 32 on one state and A2's outer start offset of 32 on state 0).
 
 Inner branch metric for a branch with bits ``(b1, b0)`` and phases ``(K0, K1)``::
 
@@ -224,15 +224,17 @@ the start, because the best state's path reaches every state. Before that it is 
 ``W0 + n*G`` after ``n`` steps. A comparison inside the add-compare-select sees at most
 the metric spread plus ``G``.
 
-==========  ===  ====  ====  =====================  ==================================
-SISO         D    G     W0   largest metric spread  largest compared difference
-==========  ===  ====  ====  =====================  ==================================
-inner        2    42    32   84 (74 at step 0)      126 (116 at steps 0 and 1)
-outer        3    30    0    90                     120
-==========  ===  ====  ====  =====================  ==================================
+==============  ===  ====  ====  =======================  ==================================
+SISO             D    G     W0   largest metric spread    largest compared difference
+==============  ===  ====  ====  =======================  ==================================
+inner            2    42    32   84 (74 at step 0)        126 (116 at steps 0 and 1)
+outer, A0, A1    3    30    0    90                       120
+outer, A2        3    30    32   92 (62 at step 0)        122 (at step 2)
+==============  ===  ====  ====  =======================  ==================================
 
 The inner ``G`` is 28 from the clipped observation term and 14 from the a-priori term;
-the outer ``G`` is 30. All are below 128. The backward recursions have the same depths,
+the outer ``G`` is 30. All are below 128. The outer start offset of A2 may be at most 37,
+since its compared difference ``W0 + 3G`` must stay below 128. The backward recursions have the same depths,
 because the trellises are the same read in reverse, and start from equal metrics. The
 model's test ``test_metric_spread`` drives saturated inputs (observations at plus and
 minus 127, LLRs at plus and minus 127) through 512-symbol bursts and checks the spreads
@@ -241,8 +243,9 @@ against this table for both starts.
 Forward and backward recursions
 -------------------------------
 
-For a SISO with ``M`` steps, ``alpha[-1]`` is the start vector: all zeros in A0 (the
-inner SISO in A1 adds 32 to one state, see below; the outer SISO always starts at zeros)::
+For a SISO with ``M`` steps, ``alpha[-1]`` is the start vector. It is all zeros in A0.
+A1 adds 32 to one state of the inner SISO's start, and A2 also adds 32 to state 0 of the
+outer SISO's start in every forward pass (see "Respin A1" and "Respin A2")::
 
     alpha[n](S') = max over branches (S, a) into S' of  mod256(alpha[n-1](S) + g[n](S, a))
     beta[M-1](S) = 0 for all S
@@ -421,8 +424,8 @@ observation saturates.
 With these taps the model decodes 512-symbol bursts without error from about 5 dB Es/N0
 after eight iterations. Short bursts keep residual errors even at 12 dB, because both
 SISOs start from equal metrics, so the first symbols' phase and the encoder's start state
-are unknown to the decoder. A1's start offset addresses the inner side. The outer SISO's
-equal start is a known weakness of A0.
+are unknown to the decoder. A1's start offset addresses the inner side and A2's the outer
+side. "Respin A2" gives the residual errors of all three revisions.
 
 Clocks, resets and modes
 ------------------------
@@ -932,3 +935,155 @@ no start offset (A0's equal start)          word 0 differs from the model
 copy built for state 2                      word 0 differs from the model
 copy built for state 1 (twin of state 0)    passes, as expected at the ports
 ==========================================  ==================================================
+
+Respin A2
+---------
+
+A2 is a metal-only respin of A1's final routed database, with one more change. The outer
+encoder starts every burst in state 0, so A2 starts the outer SISO's forward recursion
+with 32 on state 0 and zeros elsewhere, in every outer forward pass of every iteration.
+The backward recursion still starts from equal metrics, because the code is not
+terminated. The offset is the inner one's value, which keeps the largest compared
+difference at ``W0 + 3G = 122`` (see "Branch metrics and the metric-spread bound").
+
+==========================  ==========  ============================  ============================
+item                        A0          A1                            A2
+==========================  ==========  ============================  ============================
+descriptor bit 17           0           decision-changed flag         as A1
+inner forward start vector  all zeros   32 on state ``START_STATE``   as A1
+outer forward start vector  all zeros   all zeros                     32 on state 0
+==========================  ==========  ============================  ============================
+
+No port or register changes. A2's decoded words can differ from A1's for the same burst
+and configuration, mostly in short bursts at low Es/N0 (see "Residual errors"), and the
+decision-changed flag can then differ too.
+
+``make a2_rtl`` copies ``rtl/`` to ``build/a2/rtl``, applies A1's patch and then
+``eco/a2/rtl.patch``, which gives ``outer_siso`` a start vector. While ``start`` is high
+the recursion register loads that vector, and stage 3 holds the pass's first token, whose
+direction picks the offset. ``eco/a2/design.json`` names the copy for sign-off
+(``signoff/cpm_rx_a2.toml``).
+
+Residual errors
+~~~~~~~~~~~~~~~
+
+The table gives the bits in error after eight iterations for the same bursts decoded by
+the three revisions' models, with the burst's modulator left in A1's start state by the
+revised preamble. Each point uses random information bits, permutation parameters and
+start parity, and the fitted taps of "Test inputs". The seeds are 7000 + 1000 times the
+point's row index (0 to 12) plus the chunk of 100 bursts. The table was made by
+``python3 -m model.gain`` (``make gain_table``, 2,487 s on seven processes), with
+bit-error rates in parentheses.
+
+===  =====  ======  ==============  ==============  ==============  ==================  ==================  ==================
+N    Es/N0  bursts  A0 bit errors   A1 bit errors   A2 bit errors   A0 bursts in error  A1 bursts in error  A2 bursts in error
+===  =====  ======  ==============  ==============  ==============  ==================  ==================  ==================
+16   8 dB   4000    1589 (2.5e-02)  1381 (2.2e-02)  531 (8.3e-03)   268                 225                 101
+16   12 dB  4000    84 (1.3e-03)    63 (9.8e-04)    42 (6.6e-04)    18                  14                  9
+32   8 dB   4000    704 (5.5e-03)   690 (5.4e-03)   316 (2.5e-03)   88                  80                  46
+32   12 dB  4000    21 (1.6e-04)    6 (4.7e-05)     6 (4.7e-05)     6                   2                   2
+64   6 dB   2000    1999 (1.6e-02)  1882 (1.5e-02)  1255 (9.8e-03)  130                 111                 88
+64   8 dB   10000   434 (6.8e-04)   433 (6.8e-04)   334 (5.2e-04)   50                  44                  32
+64   12 dB  20000   14 (1.1e-05)    13 (1.0e-05)    7 (5.5e-06)     6                   5                   4
+128  6 dB   1000    135 (1.1e-03)   188 (1.5e-03)   26 (2.0e-04)    12                  12                  6
+128  8 dB   10000   59 (4.6e-05)    41 (3.2e-05)    29 (2.3e-05)    15                  10                  8
+128  12 dB  10000   1 (7.8e-07)     0 (0.0e+00)     0 (0.0e+00)     1                   0                   0
+512  6 dB   400     5 (2.4e-05)     4 (2.0e-05)     3 (1.5e-05)     3                   2                   1
+512  8 dB   2000    0 (0.0e+00)     0 (0.0e+00)     0 (0.0e+00)     0                   0                   0
+512  12 dB  2000    0 (0.0e+00)     0 (0.0e+00)     0 (0.0e+00)     0                   0                   0
+===  =====  ======  ==============  ==============  ==============  ==================  ==================  ==================
+
+A2 gains where the outer start still decides bits after eight iterations, which is in
+short bursts at 8 dB and below. In bursts of 16 and 32 symbols at 8 dB it leaves 38% and
+46% of A1's bit errors, and in bursts of 64 and 128 symbols at 6 dB 67% and 14%. At 64
+symbols and 8 dB it leaves 77% of A1's bit errors (334 against 433, in 32 against 44
+bursts). At 12 dB, and for 128 symbols at 8 dB, the residual errors come in at most 18
+bursts a point, too few to tell the revisions apart with confidence, although A2 never has
+more bit errors than A1 there. Bursts of 512 symbols show no error at 8 and 12 dB in any
+revision.
+
+The same bursts decode to the same words in A1 and A2 unless the outer start decides a bit.
+``python3 -m model.gain --differences`` counts the bursts whose A2 words differ from A1's,
+and where the differing bits lie, in 600 bursts of each length at 8 dB (seeds 99000 + 10
+times ``N`` plus the chunk):
+
+===  =====  ======  ========================  ===========  ===========  ===========  ===========  ===========
+N    Es/N0  bursts  bursts with A2 unlike A1  bits unlike  1st quarter  2nd quarter  3rd quarter  4th quarter
+===  =====  ======  ========================  ===========  ===========  ===========  ===========  ===========
+32   8 dB   600     11                        136          35           36           29           36
+64   8 dB   600     0                         0            0            0            0            0
+128  8 dB   600     0                         0            0            0            0            0
+===  =====  ======  ========================  ===========  ===========  ===========  ===========  ===========
+
+The differing bits lie anywhere in the burst, about evenly over its four quarters of
+information bits, not only at its start.
+
+Metal-only patch
+~~~~~~~~~~~~~~~~
+
+A0 prepared no cell for this change, so the respin builds it from spare cells. In each
+lane the register bit ``state_metric[0][5]`` (value 32 of state 0) takes
+
+    ``D' = D or (start and not backward[3])``
+
+While ``start`` is high its old input ``D`` is zero, so the register loads 32 in a
+forward pass and zero in a backward one. ``eco/a2_eco.tcl`` finds the register, the lane's
+``start`` and ``stage_backward[3]`` flops by name, takes an ``a21o`` from the spare group
+nearest the register, and feeds it the start flag, a net of the forward direction and the
+old data net. For the forward direction the function search takes the nearest net that
+carries ``not backward[3]`` or ``backward[3]`` itself. Where it carries ``backward[3]``, a
+spare inverter of the same group turns it. A load more than 250 um from its driver gets a spare buffer beside the driver, as
+in A1. The changed nets are routed with every other wire held and spliced into A1's DEF,
+as A1's were into A0's. A0 and A1 carry no metal fill, only filler cells, so there is no
+fill to redo.
+
+Verification of A2
+~~~~~~~~~~~~~~~~~~
+
+The model decodes with ``outer_start``, and the model tests derive the outer row of the
+spread table from the clip and the offset, drive the outer SISO with A2's start through
+the spread test and the scalar reference, and check that an offset of 38 breaks the table
+and one of 100 breaks the modulo metrics. They also check that the offset reaches the
+decoded words, that an offset on the backward pass would change them too, and that over
+96 bursts of 16 symbols at 4 dB the offset on state 0 gives fewer bit errors (316) than
+none (371) or one on state 4 (559). ``model/generate_a2.py`` writes ``tests/cases/a2/``:
+A1's cases with A2's expected words and flags, and the case ``a2_start``. Its twelve
+bursts cover one, two and eight iterations, short (12 to 64 symbols) and full-length (512
+symbols) bursts and both start parities, at 1 to 4 dB. Each of them decodes to other
+words under A1's equal outer start, under the offset on the backward passes as well and
+under the offset on state 4.
+
+The A2 testbench is A1's with one more hook, and it takes A1's runs on the A2 cases. Sign-off
+takes at most twelve runs of a bench, so the run ``a2`` begins with A1's run ``a1`` and then
+drives ``a2_start``. It then sends the shortest ``a2_start`` burst of several iterations alone
+to lane 0, resets the core for the minimum length in the middle of that burst's first outer
+forward pass (by the decode schedule, as the outer-pass resets of ``reset_core`` do), and
+drives ``a2_start`` again. The run fails unless it has checked a short and a full burst at
+one and at several iterations at each start parity. ``make test_a2_bench`` applies the
+faults below to the copy and requires the run ``a2`` to fail.
+
+=============================================  =========================================================
+fault                                          first failure of the run ``a2``
+=============================================  =========================================================
+offset on backward passes as well              ``a1_start`` record 0, word 0 differs from the model
+offset on state 4                              ``a1_start`` record 0, word 0 differs from the model
+offset in the first iteration only             ``a1_start`` record 1, bit 17 is 1 where the model gives 0
+offset of 16                                   ``a1_start`` record 5, word 0 differs from the model
+direction read from stage 4 (the last pass)    ``a1_start`` record 0, word 0 differs from the model
+=============================================  =========================================================
+
+Each fault is caught in the A1 part of the run already, because A1's cases are checked
+against A2's words. The faults also fail the ``a2_start`` part, which was written for them.
+
+The decoded words cannot tell an offset of 32 from a larger one. With 48 or 64 in its place
+every burst of the A2 cases decodes to the same words and flags, and so did 800 random
+bursts of 8 to 64 symbols at 1 to 4 dB in the model. ``make a2_start_check`` therefore
+binds a checker to each lane's outer SISO (``tests/pins/cpm_rx_a2_start_tb.sv``, around the
+A2 testbench's run ``a2``, in the simulator, outside sign-off's bench) and requires every
+write of metric store address 0 by an outer forward pass, which holds the start vector, to
+be ``64'h20``. It sees 152 forward passes in the run. ``make test_a2_start_check`` builds
+the copy with an offset of 64, which the bench passes and the check fails.
+
+Sign-off's mutant draw on A2's RTL catches 26 of 30 mutants over all modules and 20 of 20 in
+control logic. The four survivors are A0's (see "Verification"). The draw put no mutant in
+the start vector, which the faults and the start check above cover.
