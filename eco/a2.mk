@@ -118,3 +118,22 @@ gain_table:
 	@mkdir -p $(BUILD)
 	python3 -m model.gain --processes $(GAIN_PROCESSES) --out $(BUILD)/gain_table.rst
 	python3 -m model.gain --differences --processes $(GAIN_PROCESSES) --out $(BUILD)/gain_differences.rst
+
+# GDS streams compared without their time stamps, which every stream-out writes anew, so that a rebuilt revision can be
+# held to its released GDS: make same_gds GDS_FILES="released.gds rebuilt.gds"
+GDS_FILES ?=
+.PHONY: same_gds test_same_gds
+same_gds:
+	@test -n "$(GDS_FILES)" || { echo "same_gds: name the streams in GDS_FILES"; exit 1; }
+	python3 scripts/gds_digest.py --same $(GDS_FILES)
+
+# Failing cases: A0 against A1, whose wires differ, and a missing stream
+test_same_gds: $(FLOW_DIR)/final.gds $(A1_LAYOUT_DIR)/final.gds
+	@if python3 scripts/gds_digest.py --same $(FLOW_DIR)/final.gds $(A1_LAYOUT_DIR)/final.gds > $(A2_ECO_DIR)/same_gds_bad.log; then \
+	  echo "test_same_gds: FAIL, A0 and A1 passed as the same stream"; exit 1; fi
+	@grep -q "^gds_digest: FAIL, the streams differ beyond their time stamps" $(A2_ECO_DIR)/same_gds_bad.log \
+	  || { echo "test_same_gds: FAIL, the difference was not reported"; exit 1; }
+	@if python3 scripts/gds_digest.py --same $(FLOW_DIR)/final.gds $(A2_ECO_DIR)/missing.gds > $(A2_ECO_DIR)/same_gds_missing.log; then \
+	  echo "test_same_gds: FAIL, a missing stream passed"; exit 1; fi
+	@grep -m 1 "^FAIL" $(A2_ECO_DIR)/same_gds_missing.log
+	@echo "test_same_gds: PASS, different layouts and a missing stream are caught"
