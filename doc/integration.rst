@@ -116,7 +116,8 @@ VSS   2%, 24 mV               1%, 12 mV               1.91 mV (0.16%)
 The measured drops come from sign-off's static analysis on the sustained workload, with
 the supplies fed over the block's TopMetal1 pins, in the release runs of both revisions
 (run record r11): 0.107% (VDD) and 0.159% (VSS) for A0 and for A1 alike. The block drew
-190.8 mW (A0) and 190.1 mW (A1) at the typical corner there, about 159 mA a rail.
+190.8 mW (A0) and 190.1 mW (A1) at the typical corner there, about 159 mA a rail. A2's
+release run (run record r12) gave 0.109% (1.30 mV) and 0.160% (1.92 mV) at 190.1 mW.
 
 Clocks
 ------
@@ -407,13 +408,13 @@ sign-off times each corner. Its header names ``flow/views_sdc.tcl``, the DEF and
 sha256, and gives the corner's mean insertion delay of each clock, for a chip that times the
 block by its Liberty models. The reference registers of A0 are:
 
-======  ==========================================================  =====================================
-corner  ``clk``                                                     ``reg_clk``
-======  ==========================================================  =====================================
+======  ===========================================================  ============================
+corner  ``clk``                                                      ``reg_clk``
+======  ===========================================================  ============================
 slow    ``gen_lane[1].u_lane.u_inner.metric_branch[2][1][1][0][2]``  ``u_reg_port.request_level``
 typ     ``gen_lane[1].u_lane.u_inner.tree_maximum[0][8]``            ``u_reg_port.reg_rdata[24]``
 fast    ``gen_lane[1].u_lane.u_lane_ctrl.buffer_cfg[1][136]``        ``u_reg_port.held_addr[5]``
-======  ==========================================================  =====================================
+======  ===========================================================  ============================
 
 A1 and A2 have other ``clk`` registers, since their new wires move the arrivals by a few
 picoseconds. Each revision's views must therefore be used with its own netlist and SPEF.

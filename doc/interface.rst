@@ -120,7 +120,7 @@ bits     field
 13:10    iteration count used
 15:14    lane that decoded the burst
 16       error flag (a malformed burst, see framing)
-17       0 in A0, the decision-changed flag in A1
+17       0 in A0, the decision-changed flag in A1 and A2
 23:18    sequence number, modulo 64, 0 for the first burst after a core reset
 =======  =========================================================================
 
@@ -128,7 +128,9 @@ In the respin A1, bit 17 is 1 when the decisions of the burst's final iteration 
 from those of the iteration before in at least one bit, and 0 otherwise. It is always 0
 for a burst of one iteration. The block takes it once, at the end of decoding, so it is
 the same on every word of the burst. A1's other change, the inner start offset, can change
-decoded bits but no port or register.
+decoded bits but no port or register. The respin A2 keeps both and adds the outer start
+offset, which can change decoded bits and the flag of the same burst, but no port or
+register either.
 
 Register port
 -------------

@@ -117,3 +117,17 @@ diagnosis and what followed.
      - 0
      - 0 (DRC and LVS pass)
      - 2.202 mm2 of cells, 5.772 mm2 core, both revisions
+   * - :doc:`r12_release_1_1`
+     - e43bbbe (A2)
+     - A2 ECO, checks and release sign-off from a clean checkout, SIGNOFF PASS
+     - +0.635
+     - 0
+     - +0.093 (fast, both modes)
+     - 0
+     - 0 (DRC and LVS pass)
+     - no cell added, moved or resized; 26 nets changed, 7 spare cells taken
+
+``signoff.csv`` holds the figures of the last recorded sign-off run of each revision,
+written by ``signoff run ... --record``. ``spare_cells.csv`` holds the spare cells of each
+revision in the same form, written by ``make spare_usage`` (``scripts/spare_usage.py``),
+since sign-off does not count spare cells.
