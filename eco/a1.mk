@@ -70,5 +70,5 @@ signoff_a1: $(FLOW_DIR)/final.gds a1_rtl a1_tb a1_synth a1_gds xor_front_end equ
 
 # Continuous integration of the respin: its function checks, the ECO, its equivalence and the front-end XOR
 .PHONY: check_a1
-check_a1: a1_rtl a1_tb a1_gds equivalence_routed_a1 xor_front_end test_xor_front_end
+check_a1: a1_rtl a1_tb a1_gds equivalence_routed_a1 xor_front_end
 	signoff run signoff/cpm_rx_a1.toml --only lock,design,bench --out $(BUILD)/signoff/function_a1

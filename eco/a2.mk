@@ -101,14 +101,15 @@ check_clocks_a2: $(A2_LAYOUT_DIR)/final.def
 
 # The respin's whole run: its sources, synthesis and layout, the project's checks of the ECO, then every sign-off check
 .PHONY: signoff_a2 check_a2
-signoff_a2: $(FLOW_DIR)/final.gds a2_rtl a2_tb a2_synth a2_gds xor_front_end_a2 test_xor_front_end_a2 equivalence_routed_a2 \
+signoff_a2: $(FLOW_DIR)/final.gds a2_rtl a2_tb a2_synth a2_gds xor_front_end_a2 test_xor_front_end_a2 test_xor_front_end \
+            equivalence_routed_a2 \
             spare_usage test_spare_usage check_clocks_a2 a2_start_check test_a2_start_check test_a2_bench
 	$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(A2_LAYOUT_DIR)/final.def SCAN_DIR=$(A2_LAYOUT_DIR)/scansim
 	signoff run signoff/cpm_rx_a2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpm_rx_a2
 
-# Continuous integration of the respin: its function checks and start-vector check, the ECO, its equivalence and the
-# front-end XOR
-check_a2: a2_rtl a2_tb a2_start_check test_a2_start_check a2_gds equivalence_routed_a2 xor_front_end_a2
+# Continuous integration of the respin: its function checks and start-vector check, the ECO and its equivalence
+# The front-end XOR and the XOR's failing cases run with the release target signoff_a2, to keep CI near 30 minutes.
+check_a2: a2_rtl a2_tb a2_start_check test_a2_start_check a2_gds equivalence_routed_a2
 	signoff run signoff/cpm_rx_a2.toml --only lock,design,bench --out $(BUILD)/signoff/bench_a2
 
 # Residual errors of A0, A1 and A2 on the model, for the specification's table
