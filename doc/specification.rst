@@ -1032,10 +1032,15 @@ forward pass and zero in a backward one. ``eco/a2_eco.tcl`` finds the register, 
 nearest the register, and feeds it the start flag, a net of the forward direction and the
 old data net. For the forward direction the function search takes the nearest net that
 carries ``not backward[3]`` or ``backward[3]`` itself. Where it carries ``backward[3]``, a
-spare inverter of the same group turns it. A load more than 250 um from its driver gets a spare buffer beside the driver, as
-in A1. The changed nets are routed with every other wire held and spliced into A1's DEF,
-as A1's were into A0's. A0 and A1 carry no metal fill, only filler cells, so there is no
-fill to redo.
+spare inverter of the same group turns it. A load more than 250 um from its driver gets a
+spare buffer beside the driver, as in A1. The changed nets are routed with every other wire
+held and spliced into A1's DEF, as A1's were into A0's. A0 and A1 carry no metal fill,
+only filler cells, so there is no fill to redo.
+
+The new gate sits inside the outer add-compare-select loop of one bit a lane. In the routed
+layout that endpoint keeps 1.42 to 1.72 ns of setup slack at the slow corner (1.69 to
+2.08 ns in A1) and 0.40 to 0.52 ns of hold slack at the fast corner, so no repair was
+needed (run record r12).
 
 Verification of A2
 ~~~~~~~~~~~~~~~~~~
