@@ -153,6 +153,11 @@ Sign-off, 28 minutes::
 The other checks (design, size, structure, crossings, placement, antenna, coverage, grid,
 parasitics, corners, macros, exceptions, clocks, constrained, sdc, goals) passed as well.
 
+After this run, commit 36826c0 moved the XOR's failing cases on A0's stream
+(``test_xor_front_end``) and A2's XOR out of ``make check`` into ``signoff_a2``, because a
+CI dry run with A2's checks took 1,953 s. They passed in that dry run, of commit 412c23c.
+The dry run of 36826c0 passed in 1,530 s.
+
 The A2 RTL synthesizes to 115,366 cells, 985 more than A1's. That netlist serves only as
 the reference of sign-off's ``equiv`` and ``size`` checks, since A2's layout is A1's with
 spare cells.
