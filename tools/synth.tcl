@@ -26,8 +26,8 @@ read_rtl -top $::env(DESIGN) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
 # Kit cells placed by hand
-# Clock gates, the start-offset AND-OR cells and their tie-low cells are reserved for the metal-only respin.
-set kept_cells [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_* || ref_name =~ sg13g2_a21o_* || ref_name =~ sg13g2_tielo"]
+# Clock gates, the start-offset AND-OR cells and their tie cells are reserved for the metal-only respins.
+set kept_cells [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_* || ref_name =~ sg13g2_a21o_* || ref_name =~ sg13g2_tielo || ref_name =~ sg13g2_tiehi"]
 puts "kept kit cells: [llength $kept_cells]"
 set_dont_touch $kept_cells
 
