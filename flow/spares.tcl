@@ -40,17 +40,18 @@ foreach inst [$block getInsts] {
 }
 set group_count [expr {int(ceil($spare_share * $cell_area / $group_area))}]
 
-# Anchors: each lane's state metric flops and decision register
+# Anchors: the flops of each lane that spare_anchors names, with the clock gate of the group's spare flops
 set groups {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set lane_path "gen_lane\\\[$lane\\\].u_lane"
-  set metrics [get_cells -filter "is_sequential == 1" $lane_path.u_inner.state_metric*]
-  set decisions [get_cells -filter "is_sequential == 1" $lane_path.u_decision_reg.*]
-  if {[llength $metrics] == 0 || [llength $decisions] == 0} {
-    error "spares: lane $lane has no state metric or decision flops"
+  foreach anchor $spare_anchors {
+    lassign $anchor kind pattern gate
+    set anchor_flops [get_cells -filter "is_sequential == 1" $lane_path.$pattern]
+    if {[llength $anchor_flops] == 0} {
+      error "spares: lane $lane has no flops of $pattern"
+    }
+    lappend groups [list ${spare_prefix}${kind}_lane$lane $lane $gate {*}[centroid $anchor_flops]]
   }
-  lappend groups [list ${spare_prefix}acs_lane$lane $lane {*}[centroid $metrics]]
-  lappend groups [list ${spare_prefix}decision_lane$lane $lane {*}[centroid $decisions]]
 }
 
 # Grid over the core, clear of the macros
@@ -92,20 +93,23 @@ set index 0
 foreach point $points {
   lassign $point x y
   set lane [expr {min($lane_count - 1, int(($core_y1 - $y) / $band_height))}]
-  lappend groups [list ${spare_prefix}grid_$index $lane $x $y]
+  lappend groups [list ${spare_prefix}grid_$index $lane $spare_grid_gate $x $y]
   incr index
 }
 
-# Lane clocks and scan flops
+# Gated clocks and their scan flops
 set scan_masters [dict values [dict create {*}$scan_flops]]
+set lane_clocks {}
 set lane_flops {}
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-  set gate [$block findInst "gen_lane\[$lane\].u_lane.u_clock_gate.u_gate"]
+foreach group $groups {
+  lassign $group name lane gate_name
+  if {[dict exists $lane_clocks "$lane $gate_name"]} continue
+  set gate [$block findInst "gen_lane\[$lane\].u_lane.$gate_name.u_gate"]
   if {$gate eq "NULL"} {
-    error "spares: lane $lane has no clock gate"
+    error "spares: lane $lane has no clock gate $gate_name"
   }
   set clock_net [[$gate findITerm GCLK] getNet]
-  dict set lane_clocks $lane $clock_net
+  dict set lane_clocks "$lane $gate_name" $clock_net
   set flops {}
   foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -113,7 +117,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
       lappend flops [list $inst {*}[micron_location $inst]]
     }
   }
-  dict set lane_flops $lane $flops
+  dict set lane_flops "$lane $gate_name" $flops
 }
 
 # Nearest flop of the lane that still leads on to a scan input or a scan output port
@@ -159,7 +163,7 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double
 set spare_cells 0
 set spare_area 0.0
 foreach group $groups {
-  lassign $group name lane center_x center_y
+  lassign $group name lane gate_name center_x center_y
   set x [expr {$center_x - $spare_group_width / 2}]
   set y $center_y
   set members {}
@@ -211,7 +215,7 @@ foreach group $groups {
   }
 
   # Clock and scan chain
-  set neighbour [nearest_chain_flop [dict get $lane_flops $lane] $center_x $center_y]
+  set neighbour [nearest_chain_flop [dict get $lane_flops "$lane $gate_name"] $center_x $center_y]
   set chain_net [[$neighbour findITerm Q] getNet]
   set next_pins {}
   foreach iterm [$chain_net getITerms] {
@@ -224,7 +228,7 @@ foreach group $groups {
   set previous $chain_net
   set count 0
   foreach flop $flops {
-    [$flop findITerm CLK] connect [dict get $lane_clocks $lane]
+    [$flop findITerm CLK] connect [dict get $lane_clocks "$lane $gate_name"]
     [$flop findITerm SCE] connect $enable_net
     [$flop findITerm SCD] connect $previous
     set previous [odb::dbNet_create $block ${name}_scan_$count]

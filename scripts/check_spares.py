@@ -18,7 +18,9 @@ PHYSICAL_CELLS = ("sg13g2_fill", "sg13g2_decap")
 TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 CLOCK_GATE = "sg13g2_slgcp"
-GROUP = re.compile(r"^(spare_(?:acs_lane\d+|decision_lane\d+|grid_\d+))_")
+# Anchored groups: name, the lane's flops that the group must reach, and the gate that clocks its spare flops
+DEFAULT_ANCHORS = ["acs:u_inner.state_metric:u_clock_gate", "decision:u_decision_reg.:u_clock_gate"]
+GRID_GATE = "u_clock_gate"
 
 
 def connectivity(design):
@@ -78,7 +80,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--anchor", action="append",
+                        help="KIND:FLOPS:GATE, a group spare_KIND_laneN within reach of lane N's flops named FLOPS*, "
+                             "its spare flops on lane N's GATE (default: A0's groups)")
+    parser.add_argument("--revision-ties", action="store_true",
+                        help="hold the ID's revision tie cells instead of A0's cells for the metal-only respin")
     args = parser.parse_args()
+    anchors = [entry.split(":") for entry in (args.anchor or DEFAULT_ANCHORS)]
+    kinds_pattern = "|".join(re.escape(kind) for kind, _, _ in anchors)
+    group_pattern = re.compile(rf"^(spare_(?:(?:{kinds_pattern})_lane\d+|grid_\d+))_")
 
     cells = read_lef(args.lef)
     design = read_def(args.def_file)
@@ -97,7 +107,7 @@ def main():
             continue
         area = cell["size"][0] * cell["size"][1]
         cell_area += area
-        match = GROUP.match(name)
+        match = group_pattern.match(name)
         if match:
             spare_area += area
             groups.setdefault(match.group(1), []).append(name)
@@ -107,7 +117,9 @@ def main():
     check.expect(share >= SHARE_TARGET, f"spare share {share:.2%} is under {SHARE_TARGET:.0%}")
 
     # Groups: kinds, tied inputs, scan flops on a lane clock and in a chain
-    lane_gates = {f"gen_lane[{lane}].u_lane.u_clock_gate.u_gate": lane for lane in range(LANES)}
+    gate_names = {gate for _, _, gate in anchors} | {GRID_GATE}
+    lane_gates = {f"gen_lane[{lane}].u_lane.{gate}.u_gate": (lane, gate) for lane in range(LANES) for gate in gate_names}
+    group_gates = {f"spare_{kind}_lane{lane}": (lane, gate) for kind, _, gate in anchors for lane in range(LANES)}
     for group, members in sorted(groups.items()):
         flops = [name for name in members if SCAN_FLOP.match(components[name]["master"])]
         logic = [name for name in members if name not in flops and not components[name]["master"].startswith(TIE_CELLS)]
@@ -123,14 +135,15 @@ def main():
                 source = driver(net_pins, cells, components, net) if net else None
                 check.expect(source is not None and components[source[0]]["master"].startswith(TIE_CELLS),
                              f"{name}/{pin} is not tied")
-        expected_lane = re.search(r"lane(\d+)", group)
         for name in flops:
             gate = trace_back(design, cells, pin_net, net_pins, name, "CLK", {"A"})
             on_gate = gate is not None and gate[0] in lane_gates
             check.expect(on_gate, f"{name} is not clocked by a lane clock gate")
-            if on_gate and expected_lane:
-                check.expect(lane_gates[gate[0]] == int(expected_lane.group(1)),
-                             f"{name} is clocked by {gate[0]}, not by its own lane")
+            if on_gate and group in group_gates:
+                check.expect(lane_gates[gate[0]] == group_gates[group],
+                             f"{name} is clocked by {gate[0]}, not by lane {group_gates[group][0]}'s {group_gates[group][1]}")
+            elif on_gate:
+                check.expect(lane_gates[gate[0]][1] == GRID_GATE, f"{name} is clocked by {gate[0]}, not by a lane gate")
             chain_in = trace_back(design, cells, pin_net, net_pins, name, "SCD", {"A"})
             check.expect(chain_in is not None and (chain_in[0] == "PIN" or chain_in[1] == "Q"),
                          f"{name}/SCD is not on a scan chain")
@@ -143,12 +156,12 @@ def main():
     # Reach of the groups at each lane's add-compare-select and decision register
     for lane in range(LANES):
         prefix = f"gen_lane[{lane}].u_lane."
-        anchors = {
-            "acs": [name for name in components if name.startswith(prefix + "u_inner.state_metric")],
-            "decision": [name for name in components if name.startswith(prefix + "u_decision_reg.")
-                         and SCAN_FLOP.match(components[name]["master"])],
+        anchor_flops = {
+            kind: [name for name in components if name.startswith(prefix + flops)
+                   and SCAN_FLOP.match(components[name]["master"])]
+            for kind, flops, _ in anchors
         }
-        for kind, names in anchors.items():
+        for kind, names in anchor_flops.items():
             group = f"spare_{kind}_lane{lane}"
             if not check.expect(names, f"lane {lane} has no {kind} flops"):
                 continue
@@ -160,8 +173,22 @@ def main():
             print(f"{group}: {distance:.1f} um from the centroid of {len(names)} {kind} flops")
             check.expect(distance <= REACH_UM, f"{group} is {distance:.1f} um from lane {lane}'s {kind} flops")
 
+    # Revision bits of the ID, one tie cell each, which a metal-only respin moves to the other tie
+    if args.revision_ties:
+        for bit in range(4):
+            tie = f"u_cfg.u_revision_tie_{bit}"
+            master = components.get(tie, {}).get("master", "")
+            pin = "L_HI" if master.startswith("sg13g2_tiehi") else "L_LO"
+            loads = [instance for instance, _ in net_pins.get(pin_net.get((tie, pin)), []) if instance != tie]
+            check.expect(master.startswith(TIE_CELLS) and loads, f"{tie} is not a tie cell with a load")
+            if master:
+                print(f"{tie}: {master}, {len(loads)} loads")
+        lanes_with_respin_cells = []
+    else:
+        lanes_with_respin_cells = range(LANES)
+
     # Cells that the metal-only respin rewires
-    for lane in range(LANES):
+    for lane in lanes_with_respin_cells:
         prefix = f"gen_lane[{lane}].u_lane."
         tie = prefix + "u_inner.u_offset_tie"
         net = pin_net.get((tie, "L_LO"))

@@ -41,4 +41,12 @@ module sg13g2_tielo (
 
 endmodule
 
+module sg13g2_tiehi (
+  output logic L_HI
+);
+
+  assign L_HI = 1'b1;
+
+endmodule
+
 /* verilator lint_on DECLFILENAME */

@@ -30,8 +30,19 @@ set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_tie_fanout 8
 set spare_group_width 30.0
+# Anchored groups: name, the lane's flops that the group serves, and the clock gate whose leaves take its spare flops
+set spare_anchors {
+  {acs u_inner.state_metric* u_clock_gate}
+  {decision u_decision_reg.* u_clock_gate}
+}
+set spare_grid_gate u_clock_gate
 # Grid groups keep clear of macros by their halo and this much more.
 set spare_macro_clearance 20.0
 
 # Cells of the metal-only respin, kept as synthesis left them
 set respin_cells {*.u_inner.u_offset_tie *.u_inner.u_offset_bit_s* *.u_changed_tie}
+
+# Settings of another revision, where one is named
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -12,3 +12,8 @@ set sync_patterns {*sync*}
 set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
 set scan_enable_prefix scan_enable_
+
+# Settings of another revision, where one is named
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -16,3 +16,8 @@ set eco_hold_margin 0.065
 
 # Fill cells only: the decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+
+# Settings of another revision, where one is named
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
