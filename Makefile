@@ -46,6 +46,10 @@ LAYOUT_SDC := constraints/layout.sdc
 export SYNTH_DIR FLOW_DIR DESIGN THREADS PDK_ROOT PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB MACRO_LEFS MACRO_SLOW_LIBS SYNTH_DONT_USE RTL_FILES FUNC_SDC
 export FAST_LIB MACRO_FAST_LIBS LAYOUT_SDC PNR_CTS_ARGS
 
+# Settings file of a revision that overrides the flow's own, read after them by every stage
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+
 .PHONY: all synth floorplan place cts route eco gds views check_spares test_check_spares check_clocks test_check_clocks signoff_timing signoff check_floorplan test_check_floorplan early equivalence clean FORCE
 all: place
 
@@ -70,7 +74,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # Floorplan: outline, macros, pins, scan flops, power grid
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(MACRO_SLOW_LIBS)
-FLOORPLAN_INPUTS := flow/floorplan.tcl flow/settings/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := $(FLOW_SETTINGS) flow/floorplan.tcl flow/settings/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl \
                     flow/libraries.tcl $(FUNC_SDC) $(KIT_VIEWS) $(SYNTH_DIR)/$(DESIGN).v
 $(FLOW_DIR)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(call input_hash,$(PNR_VERSION))
@@ -81,7 +85,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 # Placement: global placement, scan stitching, repair, detailed placement, placed timing
-PLACE_INPUTS := flow/place.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/scan.tcl flow/libraries.tcl flow/pictures.tcl \
+PLACE_INPUTS := $(FLOW_SETTINGS) flow/place.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/scan.tcl flow/libraries.tcl flow/pictures.tcl \
                 $(FUNC_SDC) $(KIT_VIEWS) $(PLATFORM_DIR)/setRC.tcl $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/place.sha256: $(PLACE_INPUTS) FORCE
 	$(call input_hash,$(PNR_VERSION))
@@ -96,7 +100,7 @@ place: $(FLOW_DIR)/3_place.odb
 # Clock tree: spare cells, tree, setup and hold repair at both corners
 CORNER_VIEWS := $(KIT_VIEWS) $(FAST_LIB) $(MACRO_FAST_LIBS)
 LAYOUT_CONSTRAINTS := $(LAYOUT_SDC) $(FUNC_SDC)
-CTS_INPUTS := flow/cts.tcl flow/spares.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+CTS_INPUTS := $(FLOW_SETTINGS) flow/cts.tcl flow/spares.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
               flow/settings/cts.tcl tools/tools.mk $(LAYOUT_CONSTRAINTS) $(CORNER_VIEWS) $(PLATFORM_DIR)/setRC.tcl $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/cts.sha256: $(CTS_INPUTS) FORCE
 	$(call input_hash,$(PNR_VERSION) $(PNR_CTS_ARGS))
@@ -108,7 +112,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha256
 cts: $(FLOW_DIR)/4_cts.odb
 
 # Routing: global route, repair, antennas, detailed route
-ROUTE_INPUTS := flow/route.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl \
+ROUTE_INPUTS := $(FLOW_SETTINGS) flow/route.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl \
                 flow/settings/route.tcl $(LAYOUT_CONSTRAINTS) $(CORNER_VIEWS) $(PLATFORM_DIR)/setRC.tcl $(FLOW_DIR)/4_cts.odb
 $(FLOW_DIR)/route.sha256: $(ROUTE_INPUTS) FORCE
 	$(call input_hash,$(PNR_VERSION))
@@ -120,7 +124,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha256
 route: $(FLOW_DIR)/5_route.odb
 
 # ECO on the routed database: last setup, hold and router repairs, or none
-ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/rcx.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+ECO_INPUTS := $(FLOW_SETTINGS) flow/eco.tcl flow/extract.tcl flow/rcx.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
               flow/settings/cts.tcl flow/settings/route.tcl $(LAYOUT_CONSTRAINTS) $(CORNER_VIEWS) $(PLATFORM_DIR)/setRC.tcl \
               $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/eco.sha256: $(ECO_INPUTS) FORCE
@@ -133,7 +137,7 @@ $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.sha256
 eco: $(FLOW_DIR)/6_eco.odb
 
 # Fill, final database and DEF, netlists, parasitics
-FINISH_INPUTS := flow/finish.tcl flow/extract.tcl flow/rcx.tcl flow/corners.tcl flow/settings/floorplan.tcl flow/settings/route.tcl \
+FINISH_INPUTS := $(FLOW_SETTINGS) flow/finish.tcl flow/extract.tcl flow/rcx.tcl flow/corners.tcl flow/settings/floorplan.tcl flow/settings/route.tcl \
                  $(LAYOUT_CONSTRAINTS) $(CORNER_VIEWS) $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_DIR)/6_eco.odb
 $(FLOW_DIR)/finish.sha256: $(FINISH_INPUTS) FORCE
 	$(call input_hash,$(PNR_VERSION))
@@ -291,3 +295,7 @@ include eco/a1/a1.mk
 include eco/a2/a2.mk
 include eco/a2/bench.mk
 include views.mk
+include b0/b0.mk
+include b0/bench.mk
+include tools/b0_gates.mk
+include tools/power.mk
