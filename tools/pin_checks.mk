@@ -1,15 +1,19 @@
 # Pin checks of the lane clock gates and the SRAMs in Poppy, included by the Makefile
 
 PINS_DIR = $(BUILD)/pins
+PINS_TB_DIR = tb
+PINS_RTL_DIR = rtl
+PINS_PLUSARGS =
+PINS_STAGE_VALID_CASE = yes
 PINS_TOP := cpm_rx_pins_tb
 PINS_BENCH := tests/pins/cpm_rx_pins_tb.sv
 PINS_RUNS := workload random stalls commits malformed iterations fullscale reset_core reset_reg reset_both regs phases
-PINS_SOURCES = sim/kit_cells.sv $(XCHECK_SRAM_MODELS) +incdir+tb tb/cpm_rx_tb.sv $(PINS_BENCH)
+PINS_SOURCES = sim/kit_cells.sv $(XCHECK_SRAM_MODELS) +incdir+$(PINS_TB_DIR) $(PINS_TB_DIR)/cpm_rx_tb.sv $(PINS_BENCH)
 PINS_RUN = poppy sim -nospecify --timescale 1ns/1ps --top $(PINS_TOP) --seed 1
 
 # One bench run with the checkers bound: files list, run name, log
 define pins_run
-$(PINS_RUN) -f $(1) +test=$(2) +period_ns=8 > $(3) 2>&1; status=$$?; \
+$(PINS_RUN) -f $(1) +test=$(2) $(PINS_PLUSARGS) +period_ns=8 > $(3) 2>&1; status=$$?; \
   if [ $$status -ne 0 ] || grep -qE '^(PINS|BENCH) FAIL' $(3) || ! grep -qx 'PINS PASS' $(3) || ! grep -qx 'BENCH PASS' $(3); then \
     echo "pin_checks: $(2) FAIL (exit $$status)"; false; fi
 endef
@@ -43,9 +47,9 @@ endef
 test_pin_checks:
 	@test -n "$(RTL_FILES)" || { echo "test_pin_checks: no RTL files"; exit 1; }
 	@mkdir -p $(PINS_DIR)/bad
-	$(call pins_bad_case,clock_gate,rtl/clock_gate.sv,s/\.SCE  (test_enable)/.SCE  (~test_enable)/,workload,gated clock pulses while the lane is idle)
-	$(call pins_bad_case,llr_clock,rtl/sram_dp_512x16.sv,s/\.A_CLK       (clk)/.A_CLK       (~clk)/,workload,u_port_a_check rises at)
-	$(call pins_bad_case,stage_valid,rtl/outer_siso.sv,/^      stage_valid <= .0;/d,reset_core,is written at edge)
+	$(call pins_bad_case,clock_gate,$(PINS_RTL_DIR)/clock_gate.sv,s/\.SCE  (test_enable)/.SCE  (~test_enable)/,workload,gated clock pulses while the lane is idle)
+	$(call pins_bad_case,llr_clock,$(PINS_RTL_DIR)/sram_dp_512x16.sv,s/\.A_CLK       (clk)/.A_CLK       (~clk)/,workload,u_port_a_check rises at)
+	$(if $(PINS_STAGE_VALID_CASE),$(call pins_bad_case,stage_valid,$(PINS_RTL_DIR)/outer_siso.sv,/^      stage_valid <= .0;/d,reset_core,is written at edge))
 	@echo "test_pin_checks: PASS, every changed copy is caught"
 
 # Start vector of A2's outer forward passes at the metric store ports, on A2's RTL and testbench

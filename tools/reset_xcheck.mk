@@ -8,7 +8,8 @@ XCHECK_SRAM_MODELS = $(foreach model,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_
 XCHECK_FILES = $(RTL_FILES) sim/kit_cells.sv $(XCHECK_SRAM_MODELS) $(XCHECK_BENCH)
 
 # The SRAM models' timing checks are off, since the RTL runs without delays.
-XCHECK_RUN = poppy sim -nospecify --timescale 1ns/1ps --top $(XCHECK_TOP) --seed 1
+XCHECK_PLUSARGS =
+XCHECK_RUN = poppy sim -nospecify --timescale 1ns/1ps --top $(XCHECK_TOP) --seed 1 $(XCHECK_PLUSARGS)
 
 .PHONY: reset_xcheck test_reset_xcheck
 
@@ -26,7 +27,7 @@ reset_xcheck:
 test_reset_xcheck:
 	@test -n "$(RTL_FILES)" || { echo "test_reset_xcheck: no RTL files"; exit 1; }
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(patsubst rtl/reset_sync.sv,tests/xcheck/reset_sync_open.sv,$(XCHECK_FILES)) > $(XCHECK_DIR)/files_open_reset.f
+	@printf '%s\n' $(patsubst %/reset_sync.sv,tests/xcheck/reset_sync_open.sv,$(XCHECK_FILES)) > $(XCHECK_DIR)/files_open_reset.f
 	@grep -q reset_sync_open $(XCHECK_DIR)/files_open_reset.f || { echo "test_reset_xcheck: rtl/reset_sync.sv is not among the RTL files"; exit 1; }
 	@if $(XCHECK_RUN) -f $(XCHECK_DIR)/files_open_reset.f > $(XCHECK_DIR)/reset_xcheck_open_reset.log 2>&1; then \
 	  echo "test_reset_xcheck: FAIL, the check passed with an open reset synchronizer"; exit 1; fi

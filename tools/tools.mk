@@ -87,3 +87,17 @@ equivalence_routed_a2: a2
 	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e 's|@THREADS@|$(A2_THREADS)|' -e '/^hints:/d' \
 	  tools/eqcheck.yaml.in > $(A2_EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(A2_EQUIVALENCE_DIR)) && eqcheck --config job.yaml
+
+# Equivalence of B0's routed netlist with B0's RTL, as for A0
+B0_EQUIVALENCE_DIR = $(B0_DIR)/equivalence
+
+.PHONY: equivalence_routed_b0
+equivalence_routed_b0: b0_gds
+	rm -rf $(B0_EQUIVALENCE_DIR)
+	mkdir -p $(B0_EQUIVALENCE_DIR)/inputs
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --threads $(B0_THREADS) --remove-port scan_out \
+	  -o $(B0_EQUIVALENCE_DIR)/inputs/ref.v $(B0_RTL_FILES) > $(B0_EQUIVALENCE_DIR)/ref.log 2>&1
+	python3 scripts/strip_ports.py --port scan_out $(B0_DIR)/flow/final.v > $(B0_EQUIVALENCE_DIR)/inputs/net.v
+	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e 's|@THREADS@|$(B0_THREADS)|' -e '/^hints:/d' \
+	  tools/eqcheck.yaml.in > $(B0_EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(B0_EQUIVALENCE_DIR)) && eqcheck --config job.yaml
