@@ -85,7 +85,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 # Placement: global placement, scan stitching, repair, detailed placement, placed timing
-PLACE_INPUTS := $(FLOW_SETTINGS) flow/place.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/scan.tcl flow/libraries.tcl flow/pictures.tcl \
+PLACE_INPUTS := $(FLOW_SETTINGS) flow/place.tcl flow/siso_control.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/scan.tcl flow/libraries.tcl flow/pictures.tcl \
                 $(FUNC_SDC) $(KIT_VIEWS) $(PLATFORM_DIR)/setRC.tcl $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/place.sha256: $(PLACE_INPUTS) FORCE
 	$(call input_hash,$(PNR_VERSION))
@@ -172,14 +172,15 @@ unit_picture: $(FLOW_DIR)/final.def flow/unit_picture.tcl flow/unit_picture.py
 
 # Project checks that sign-off does not make
 FLOW_LEFS := $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
+SPARE_OPTIONS ?=
 check_spares: $(FLOW_DIR)/final.def
-	python3 scripts/check_spares.py --def $(FLOW_DIR)/final.def $(FLOW_LEFS)
+	python3 scripts/check_spares.py --def $(FLOW_DIR)/final.def $(FLOW_LEFS) $(SPARE_OPTIONS)
 
 # Failing case: lane 1's add-compare-select group moved 200 um east must break the 60 um reach.
 test_check_spares: $(FLOW_DIR)/final.def
 	python3 tests/spares/move_group.py --def $(FLOW_DIR)/final.def --group spare_acs_lane1 --dx-um 200 \
 	  --out $(FLOW_DIR)/spares_bad.def
-	@python3 scripts/check_spares.py --def $(FLOW_DIR)/spares_bad.def $(FLOW_LEFS) > $(FLOW_DIR)/check_spares_bad.log; \
+	@python3 scripts/check_spares.py --def $(FLOW_DIR)/spares_bad.def $(FLOW_LEFS) $(SPARE_OPTIONS) > $(FLOW_DIR)/check_spares_bad.log; \
 	  status=$$?; grep -E "^(FAIL|spares:)" $(FLOW_DIR)/check_spares_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "test_check_spares: FAIL, the moved group passed"; exit 1; fi; \
 	  grep -q '^FAIL spare_acs_lane1 is' $(FLOW_DIR)/check_spares_bad.log \
@@ -252,7 +253,7 @@ signoff: $(FLOW_DIR)/final.gds model_test reset_xcheck pin_checks check_floorpla
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/settings/floorplan.tcl \
-                  --settings flow/settings/place.tcl --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS))
+                  --settings flow/settings/place.tcl $(addprefix --settings ,$(FLOW_SETTINGS)) --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS))
 
 check_floorplan: $(FLOW_DIR)/3_place.odb
 	$(CHECK_FLOORPLAN)
@@ -279,8 +280,30 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Continuous integration: function, the flow through routing, the project's own checks, constraints and equivalence
-check: model_test reset_xcheck test_reset_xcheck pin_checks test_pin_checks function gds check_floorplan test_check_floorplan check_spares test_check_spares check_clocks test_check_clocks \
-       scan_shift test_scan_shift early signoff_timing equivalence equivalence_routed check_a1 check_a2
+# A0 with its respins, B0's function and B0's layout run side by side as make runs of their own, each with its log, once
+# the kit views that they share are in place.
+check_a: model_test reset_xcheck test_reset_xcheck pin_checks test_pin_checks function gds check_floorplan test_check_floorplan \
+         check_spares test_check_spares check_clocks test_check_clocks scan_shift test_scan_shift early signoff_timing \
+         equivalence equivalence_routed check_a1 check_a2
+	@echo "check_a: all steps passed"
+
+CHECK_PARTS := check_a check_b0_function check_b0_layout
+.PHONY: check_a kit_views check_parts
+kit_views: $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS)
+
+check: kit_views
+	@mkdir -p $(BUILD)/check
+	@for part in $(CHECK_PARTS); do \
+	  { start=$$(date +%s); $(MAKE) --no-print-directory $$part > $(BUILD)/check/$$part.log 2>&1; \
+	    echo "$$? $$(( $$(date +%s) - start ))" > $(BUILD)/check/$$part.status; } & \
+	done; wait
+	@failed=0; for part in $(CHECK_PARTS); do \
+	  read status seconds < $(BUILD)/check/$$part.status; \
+	  echo "==== $$part: exit $$status after $$seconds s"; cat $(BUILD)/check/$$part.log; \
+	  if [ $$status -ne 0 ]; then failed=1; fi; \
+	done; \
+	for part in $(CHECK_PARTS); do read status seconds < $(BUILD)/check/$$part.status; echo "$$part: exit $$status, $$seconds s"; done; \
+	if [ $$failed -ne 0 ]; then echo "check: FAIL"; exit 1; fi
 	@echo "check: all steps passed"
 
 clean:

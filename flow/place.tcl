@@ -13,6 +13,10 @@ set_dont_use $layout_dont_use
 # The scan enable is held from timing repair here, so that its tree is built by location below.
 set_dont_touch [get_nets scan_en]
 global_placement -density $place_density -timing_driven
+if {[info exists siso_control_reach]} {
+  source flow/siso_control.tcl
+  global_placement -density $place_density -timing_driven -skip_initial_place
+}
 unset_dont_touch [get_nets scan_en]
 
 # Scan chains by location

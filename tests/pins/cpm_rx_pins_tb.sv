@@ -165,13 +165,16 @@ module cpm_rx_pins_tb;
 
   // Every checker must be bound, and some lane must have worked and some clock pin risen,
   // or the check has not run. A run may leave a lane unused.
+  // A revision with unit gates gives their count as +gates=N.
   final begin
     longint running, rises;
+    int expected_gates;
     running = 0;
     rises = 0;
-    if (gates != LANES || clock_pins != 7 * LANES || stores != LANES)
+    if (!$value$plusargs("gates=%d", expected_gates)) expected_gates = LANES;
+    if (gates != expected_gates || clock_pins != 7 * LANES || stores != LANES)
       fail($sformatf("%0d clock gates, %0d macro clock pins and %0d metric stores checked, expected %0d, %0d and %0d",
-                     gates, clock_pins, stores, LANES, 7 * LANES, LANES));
+                     gates, clock_pins, stores, expected_gates, 7 * LANES, LANES));
     for (int k = 0; k < gates; k++) begin
       $display("PINS %s: %0d cycles stopped while idle, %0d running", gate_names[k], gate_stopped[k], gate_running[k]);
       running += gate_running[k];

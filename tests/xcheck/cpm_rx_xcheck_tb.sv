@@ -6,7 +6,8 @@ module cpm_rx_xcheck_tb;
 
   localparam realtime RESET_NS = 80.0;
   localparam int CYCLES = 6000;
-  localparam logic [31:0] ID = 32'h4350_4D03;
+  // A revision with another ID gives it as +id=HEX.
+  logic [31:0] id_value = 32'h4350_4D03;
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -127,8 +128,9 @@ module cpm_rx_xcheck_tb;
     released = 1;
 
     // Traffic: registers, a commit and one burst, then idle
+    void'($value$plusargs("id=%h", id_value));
     access(1'b0, 8'h00, '0, read_data);
-    if (read_data !== ID) fail($sformatf("ID reads %h, not %h", read_data, ID));
+    if (read_data !== id_value) fail($sformatf("ID reads %h, not %h", read_data, id_value));
     access(1'b1, 8'h01, 32'h0000_0004, read_data);
     access(1'b0, 8'h01, '0, read_data);
     if (read_data[3:0] !== 4'h4) fail($sformatf("CONTROL reads %h after a write of 4 iterations", read_data));
