@@ -50,6 +50,10 @@ export FAST_LIB MACRO_FAST_LIBS LAYOUT_SDC PNR_CTS_ARGS
 FLOW_SETTINGS ?=
 export FLOW_SETTINGS
 
+# Layout whose signal pins a revision copies, where one is named
+PIN_REFERENCE_DEF ?=
+export PIN_REFERENCE_DEF
+
 .PHONY: all synth floorplan place cts route eco gds views check_spares test_check_spares check_clocks test_check_clocks signoff_timing signoff check_floorplan test_check_floorplan early equivalence clean FORCE
 all: place
 
@@ -74,7 +78,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # Floorplan: outline, macros, pins, scan flops, power grid
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(MACRO_SLOW_LIBS)
-FLOORPLAN_INPUTS := $(FLOW_SETTINGS) flow/floorplan.tcl flow/settings/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := $(FLOW_SETTINGS) $(PIN_REFERENCE_DEF) flow/pins_from_def.tcl flow/floorplan.tcl flow/settings/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl \
                     flow/libraries.tcl $(FUNC_SDC) $(KIT_VIEWS) $(SYNTH_DIR)/$(DESIGN).v
 $(FLOW_DIR)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(call input_hash,$(PNR_VERSION))
@@ -161,14 +165,15 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/route_pictures.tcl
 	  -log $(FLOW_DIR)/route_pictures.log flow/route_pictures.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/route_pictures.log; exit 1; }
 
 # Picture of the units, SRAMs and worst paths, placed beside the documents
-PICTURE_DIR := $(BUILD)/pictures
+PICTURE_DIR = $(BUILD)/pictures
+UNIT_PICTURE = doc/units.png
 PYTHON_EXE ?= python3
 .PHONY: unit_picture
 unit_picture: $(FLOW_DIR)/final.def flow/unit_picture.tcl flow/unit_picture.py
 	@mkdir -p $(PICTURE_DIR)
 	PICTURE_DIR=$(PICTURE_DIR) openroad -exit -no_init -no_splash -threads $(THREADS) -log $(PICTURE_DIR)/unit_picture.log \
 	  flow/unit_picture.tcl > /dev/null 2>&1 || { tail -20 $(PICTURE_DIR)/unit_picture.log; exit 1; }
-	$(PYTHON_EXE) flow/unit_picture.py $(PICTURE_DIR)/units.txt doc/units.png
+	$(PYTHON_EXE) flow/unit_picture.py $(PICTURE_DIR)/units.txt $(UNIT_PICTURE)
 
 # Project checks that sign-off does not make
 FLOW_LEFS := $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))

@@ -1,7 +1,7 @@
 # Hand-off views of each layout revision and their checks, included by the Makefile
 
 # The views are written from a layout as it stands in the build folder. make does not rebuild the layout here, so a
-# views target never starts the flow or an ECO: build the revision first (make gds, make a1 a1_gds).
+# views target never starts the flow or an ECO: build the revision first (make gds, make a1 a1_gds, make b0_gds).
 TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MACRO_TYP_LIBS := $(foreach macro,$(MACROS),$(BUILD)/kit/$(macro)_typ_1p20V_25C.lib)
 VIEW_CORNERS := slow typ fast
@@ -94,6 +94,10 @@ $(call revision_views,views_a1,$(A1_VIEWS_DIR),$(A1_LAYOUT_DIR)/final)
 A2_VIEWS_DIR := $(BUILD)/views_a2
 $(call revision_views,views_a2,$(A2_VIEWS_DIR),$(A2_LAYOUT_DIR)/final)
 
+# B0's layout folder is spelled out, because b0/b0.mk, which names it, is included after this file.
+B0_VIEWS_DIR := $(BUILD)/views_b0
+$(call revision_views,views_b0,$(B0_VIEWS_DIR),$(BUILD)/b0/flow/final)
+
 # Failing cases, each against A0's views and layout
 # A0's SDC views read on A1's layout: the header names another DEF, and A1's tree gives clk another reference
 # register, so the port slacks differ too.
@@ -150,6 +154,6 @@ test_check_views:
 	@echo "test_check_views: PASS, the other layout, the helper, the two-corner fast model, the moved pin, the TopMetal2 shape" \
 	  "and the missing views are caught"
 
-# Views of the three revisions and their checks, for a release; the layouts must be built first
+# Views of the four revisions and their checks, for a release; the layouts must be built first
 .PHONY: release_views
-release_views: views views_a1 views_a2 check_views check_views_a1 check_views_a2 test_check_views
+release_views: views views_a1 views_a2 views_b0 check_views check_views_a1 check_views_a2 check_views_b0 test_check_views

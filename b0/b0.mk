@@ -4,22 +4,25 @@ B0_DIR := $(BUILD)/b0
 B0_THREADS := 4
 B0_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("b0/design.json"))["files"]))')
 B0_FLOW = $(MAKE) --no-print-directory THREADS=$(B0_THREADS) SYNTH_DIR=$(B0_DIR)/synth FLOW_DIR=$(B0_DIR)/flow \
-          RTL_FILES="$(B0_RTL_FILES)" FLOW_SETTINGS=b0/settings.tcl
+          RTL_FILES="$(B0_RTL_FILES)" FLOW_SETTINGS=b0/settings.tcl PIN_REFERENCE_DEF=$(FLOW_DIR)/2_floorplan.def
+
+# B0's pins are A0's, copied from A0's floorplan, where they are placed once and for all.
+$(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb
 
 .PHONY: b0_synth b0_place b0_cts b0_route b0_gds
-b0_synth:
+b0_synth: $(FLOW_DIR)/2_floorplan.def
 	$(B0_FLOW) synth
 
-b0_place:
+b0_place: $(FLOW_DIR)/2_floorplan.def
 	$(B0_FLOW) place
 
-b0_cts:
+b0_cts: $(FLOW_DIR)/2_floorplan.def
 	$(B0_FLOW) cts
 
-b0_route:
+b0_route: $(FLOW_DIR)/2_floorplan.def
 	$(B0_FLOW) route
 
-b0_gds:
+b0_gds: $(FLOW_DIR)/2_floorplan.def
 	$(B0_FLOW) gds
 
 # A0's final DEF, which B0's pins, pin order, outline and ports must equal, copied once it changes
@@ -70,3 +73,9 @@ check_b0: check_b0_function check_b0_layout
 # The release run of B0: its layout and checks, then every sign-off check against A0's pins and outline
 signoff_b0: b0_rtl_checks b0_gate_check test_b0_gate_check b0_layout_checks equivalence_routed_b0 $(B0_DIR)/a0_final.def
 	signoff run signoff/cpm_rx_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpm_rx_b0
+
+# Pictures of B0's routed layout and of its units, placed beside the documents
+.PHONY: b0_pictures
+b0_pictures: b0_gds
+	$(B0_FLOW) unit_picture PICTURE_DIR=$(B0_DIR)/pictures UNIT_PICTURE=doc/b0_units.png
+	cp $(B0_DIR)/flow/routed.png doc/b0_layout.png

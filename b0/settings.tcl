@@ -1,10 +1,5 @@
 # Flow settings of revision B0, read after the flow's own
 
-# Macro rows
-# Lane 2's observation gap carried one wire more than its tracks in six gcells at the first global route (run r13), so
-# the gaps within a row widen from 30 to 40 um.
-set macro_gap 40.0
-
 # Spare cells
 # Each lane has a group at each recursion and at its decision register, and each group's spare flops hang on the gate
 # of the unit beside it.
@@ -15,6 +10,10 @@ set spare_anchors {
 }
 set spare_grid_gate u_clock_gate
 set respin_cells {*.u_inner.u_offset_tie *.u_inner.u_offset_bit_s* *.u_changed_tie u_cfg.u_revision_tie_*}
+
+# ID revision bits
+# Each of the four keeps its tie cell and net, so that a metal-only respin can move one bit's load to the other tie.
+set placement_kept_ties {u_cfg.u_revision_tie_*}
 
 # SISO control
 # Each SISO's token pipeline stays within this reach of its recursion (specification, "Floorplan").

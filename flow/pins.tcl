@@ -16,6 +16,11 @@ proc port_names {patterns} {
   return $names
 }
 
+if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
+  source flow/pins_from_def.tcl
+  return
+}
+
 # Samples and decoded words face the middle band, where the dispatcher and the output unit sit.
 set middle_low [expr {$core_margin_y + $core_height - 2 * $band_height}]
 set middle_high [expr {$core_margin_y + $core_height - $band_height}]

@@ -12,6 +12,13 @@ set_dont_use $layout_dont_use
 # Global placement
 # The scan enable is held from timing repair here, so that its tree is built by location below.
 set_dont_touch [get_nets scan_en]
+
+# Tie cells that a metal-only respin rewires keep their own nets, which repair would join.
+foreach pattern $placement_kept_ties {
+  set ties [get_cells $pattern]
+  set_dont_touch $ties
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties -filter "direction == output"]]
+}
 global_placement -density $place_density -timing_driven
 if {[info exists siso_control_reach]} {
   source flow/siso_control.tcl
