@@ -41,3 +41,17 @@ cpm_rx_a2,setup_slack_ns,0.63462
 cpm_rx_a2,synth_cells,115366
 cpm_rx_a2,timed_endpoints,74542
 cpm_rx_a2,wire_length_um,6.86029e+06
+cpm_rx_b0,bench_lane_cycles,16681
+cpm_rx_b0,cell_area_um2,2.21408e+06
+cpm_rx_b0,core_area_um2,5.77152e+06
+cpm_rx_b0,die_area_um2,5.88396e+06
+cpm_rx_b0,excepted_endpoints,4898
+cpm_rx_b0,exceptions,21
+cpm_rx_b0,hold_slack_ns,0.108398
+cpm_rx_b0,max_delays_ns,28
+cpm_rx_b0,period_ns,8
+cpm_rx_b0,power_mw,103.138
+cpm_rx_b0,setup_slack_ns,0.583695
+cpm_rx_b0,synth_cells,114550
+cpm_rx_b0,timed_endpoints,74542
+cpm_rx_b0,wire_length_um,7.21815e+06
