@@ -9,6 +9,9 @@ with the model to work cases, and added T1 to T4. The
 table keeps every fault that could be shown, the fix that the specification now carries,
 and the test or run that covers it. No requirement was eased.
 
+Rows B1 to B5 come from a reading of the plan of revision B0, made the same way before its
+layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 27 20
@@ -184,6 +187,46 @@ and the test or run that covers it. No requirement was eased.
      - low
      - Text corrected, the explanation dropped.
      - ``python3 -m model.gain --differences``.
+   * - B1
+     - Revision B0. Average power can be cut by decoding more slowly. Stretched to the
+       throughput limit of 18,500 cycles a burst, A2's own energy on the workload reads
+       173 mW, so part of the 40 mW asked for could be met without saving any energy.
+     - high
+     - A locked goal of at most 44,250 nJ on ``workload_energy_nj`` (150 mW over A2's run
+       time) beside the one on ``power_mw``.
+     - B0's sign-off figures ``power_mw`` and ``workload_energy_nj`` with B0's lane cycles
+       (16,681) beside A2's, run r13.
+   * - B2
+     - Revision B0. Sign-off's mutant draw leaves no margin on its bar, and a mutant that
+       ties a new gate's enable to 1 changes only power, which the bench cannot see.
+     - medium
+     - B0's bench checks and mutants run on its RTL before the layout.
+     - Sign-off's mutant counts on B0's RTL (first run 28 of 30 and 20 of 20, the two
+       survivors being A0's inner ``pass_done`` term and outer ``stage_valid`` reset), and
+       the gate-activity check.
+   * - B3
+     - Revision B0. The plan's measure on the memories saves nothing. SRAM power is access
+       energy, and a macro clock edge without an access costs nothing.
+     - low
+     - The macros stay on the lane clock, and the specification gives the access energy
+       (specification, "Power").
+     - The power table of A2 by unit and class and its SRAM access counts.
+   * - B4
+     - Revision B0. CI time. B0 adds a function run with mutants and a full layout with its
+       checks to CI. Run after A0's and its respins' checks, they would lengthen
+       ``make check`` by the whole of their own time.
+     - medium
+     - CI runs A0 with its respins, B0's function and B0's layout as three make runs side
+       by side (``make check``).
+     - Timed dry run of ``make check`` in run record r13.
+   * - B5
+     - Revision B0. A gate stuck open is caught by nothing. It changes only power, and the
+       pin checks compare each gated clock with its own enable.
+     - low
+     - A gate-activity check that holds every gate to its open cycles by the decode
+       schedule (specification, "Gate activity").
+     - ``make b0_gate_check``, failing on a gate stuck open and a gate stuck closed
+       (``make test_b0_gate_check``).
 
 The reading also went through the following without finding a fault: the four
 sequential passes never put two accesses on one memory port in a cycle and never read an

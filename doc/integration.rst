@@ -365,13 +365,98 @@ spare_grid_4      2,542, 99          ``a21o_1`` of lane 2, 24 left
 spare_grid_13     1,563, 262         ``buf_2`` of lane 2, 24 left
 ================  =================  ===========================================
 
+Revision B0
+-----------
+
+B0 is a full-layer revision that replaces A2 in the chip. Its die, its signal pins (layer,
+size and place of each) and their order, its supply pins and its port list are A0's, and
+sign-off's frozen check holds it to A0's final layout at the pins, pin order, outline and
+ports (run record r13). Its function is A2's. Only the ID register reads a new value,
+0x43504D13, whose revision field (bits 7:4) is 1 where A0, A1 and A2 read 0x43504D03
+(interface description, "Registers"). Each revision bit comes from a tie cell of its own
+(``u_cfg.u_revision_tie_0`` to ``_3``), so a metal-only respin of B0 can change the field
+by moving a bit's one load to the other tie.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+B0 gates the clocks of each unit that has no work, so it draws much less on the same
+sustained workload (specification, "Revision B0"). The supply pins are those of "Supply".
+
+=================================  ================  ================
+figure, typical corner, workload   A2 (run r12)      B0 (run r13)
+=================================  ================  ================
+power                              190.1 mW          103.1 mW
+energy of the workload run         56,103 nJ         30,437 nJ
+current per rail at 1.2 V          158 mA            86 mA
+static drop, VDD                   0.109%            0.093% (1.11 mV)
+static drop, VSS                   0.160%            0.075% (0.90 mV)
+=================================  ================  ================
+
+The currents are the power over the 1.2 V supply. The drops come from sign-off's static
+analysis in B0's release run, with the supplies fed over the TopMetal1 pins as for A0 to
+A2. The current now follows the work. It steps when a lane starts or ends a burst and when its
+passes change between the two SISOs, since their clocks start and stop with their passes.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Every gated flop in B0 sits behind one clock gate, as the lane flops of A0 do, but B0 has
+21 gates instead of 3 and more flops behind them, and its tree is built through the gates.
+The mean insertion delay of ``clk`` at the registers is therefore larger than A2's, and the
+chip's tree must reach B0's ``clk`` pin earlier by the difference. ``reg_clk`` changes by a
+few picoseconds only.
+
+=======  ======  ===============  ===============
+clock    corner  A0 to A2 (ns)    B0 (ns)
+=======  ======  ===============  ===============
+clk      slow    2.015 to 2.029   2.354
+clk      typ     1.293 to 1.303   1.513
+clk      fast    0.881 to 0.887   1.031
+reg_clk  slow    0.360            0.334
+reg_clk  typ     0.228            0.212
+reg_clk  fast    0.152            0.143
+=======  ======  ===============  ===============
+
+B0's figures are the means that its SDC views give in their headers (``make views_b0``).
+Its port registers are at most 89 ps (slow) and 31 ps (fast) from the mean of ``clk``, and
+3 ps from that of ``reg_clk`` (``make b0_layout_checks``), against the limit of 300 ps. B0's
+Liberty views hold the new delay in every arc: ``clk`` to ``smp_ready`` is 3.20 ns at the slow
+corner with the sharpest clock edge and the smallest load, against 2.85 ns for A0.
+
+Spare cells of B0
+~~~~~~~~~~~~~~~~~
+
+B0 has 4,257 spare cells in 129 groups, 2.38% of its cell area (``make b0_layout_checks``).
+Each lane has a group at its inner recursion, one at its outer recursion and one at its
+decision register, and each of these groups' two spare scan flops hangs on the clock gate of
+the unit beside it. The other 120 groups form a grid over the core, as in A0, with their
+flops on the lane clocks.
+
+======================  =================  ===============================
+group                   centre x, y (um)   spare flops on
+======================  =================  ===============================
+spare_acs_lane0         1,731, 1,719       lane 0 inner SISO gate
+spare_acs_outer_lane0   2,564, 1,701       lane 0 outer SISO gate
+spare_decision_lane0    2,841, 1,339       lane 0 decision register gate
+spare_acs_lane1         2,286, 1,156       lane 1 inner SISO gate
+spare_acs_outer_lane1   2,529, 694         lane 1 outer SISO gate
+spare_decision_lane1    2,782, 963         lane 1 decision register gate
+spare_acs_lane2         1,714, 401         lane 2 inner SISO gate
+spare_acs_outer_lane2   2,531, 238         lane 2 outer SISO gate
+spare_decision_lane2    2,833, 706         lane 2 decision register gate
+======================  =================  ===============================
+
+Each anchored group lies within 9 um of the centroid of the flops it serves. Unlike A0, B0
+has no tie-low cells reserved in its recursions, since its start offsets are built in.
+
 Hand-off views
 --------------
 
 ``make views`` writes A0's views to ``build/views`` from the layout in ``build/flow``,
-``make views_a1`` writes A1's to ``build/views_a1`` and ``make views_a2`` A2's to
-``build/views_a2``. The views are written from a layout as it stands, so the layout must
-be built first (``make gds``, ``make a1 a1_gds``, ``make a2 a2_gds``). Each folder has
+``make views_a1`` writes A1's to ``build/views_a1``, ``make views_a2`` A2's to
+``build/views_a2`` and ``make views_b0`` B0's to ``build/views_b0``. The views are written from a layout as it stands, so the layout must
+be built first (``make gds``, ``make a1 a1_gds``, ``make a2 a2_gds``, ``make b0_gds``). Each folder has
 the same files.
 
 .. list-table::
@@ -419,7 +504,7 @@ fast    ``gen_lane[1].u_lane.u_lane_ctrl.buffer_cfg[1][136]``        ``u_reg_por
 A1 and A2 have other ``clk`` registers, since their new wires move the arrivals by a few
 picoseconds. Each revision's views must therefore be used with its own netlist and SPEF.
 
-``make check_views`` (and ``check_views_a1``, ``check_views_a2``) checks a revision's
+``make check_views`` (and ``check_views_a1``, ``check_views_a2``, ``check_views_b0``) checks a revision's
 views against its layout:
 
 - Every SDC view is read without the helper on the routed netlist and its corner's SPEF,
@@ -438,7 +523,9 @@ views against its layout:
 
 On the release layouts the SDC views agree with the constraints to 0.000 ps, and the
 models agree with flat timing within 3.8 ps (typical), 3.0 ps (slow) and 1.4 ps (fast), in
-all three revisions (run record r12). ``make test_check_views`` shows that the check fails
+all three revisions (run record r12). B0's SDC views agree to 0.000 ps as well, and its
+models agree with flat timing within 2.7 ps (slow), 1.9 ps (typical) and 1.3 ps (fast), run
+record r13. ``make test_check_views`` shows that the check fails
 on A0's SDC views read on A1's layout, on views that still source the helper, on a fast
 model written with the slow corner loaded as well (up to 2.6 ns off), on a LEF and GDS
 with one pin moved to Metal4 and a TopMetal2 shape, and on a missing views folder.

@@ -184,7 +184,8 @@ read-only registers are ignored. The staging registers take effect together on a
 =======  ============  ====  ==========================================================
 addr     name          type  contents (reset value)
 =======  ============  ====  ==========================================================
-0x00     ID            RO    0x43504D00 + LANES
+0x00     ID            RO    31:8 0x43504D ('CPM'), 7:4 revision, 3:0 LANES; 0x43504D03 in
+                             A0, A1 and A2, 0x43504D13 in B0
 0x01     CONTROL       RW    3:0 iterations (8), 4 start parity (0), 11:8 observation
                              shift (8); staging
 0x02     PERMUTATION   RW    8:0 f1 (31), 24:16 f2 (64); staging
@@ -204,6 +205,9 @@ addr     name          type  contents (reset value)
 0x12     PERM_ACT      RO    active copy of PERMUTATION
 0x14-17  TAPS_ACT      RO    active copies of TAPS0_LO to TAPS1_HI
 =======  ============  ====  ==========================================================
+
+The revision field is 0 in A0, A1 and A2 and 1 in B0. In B0 each of its bits comes from a
+tie cell of its own, so that a metal-only respin of B0 can give it another value.
 
 Forced bits. A write of 0 to the iteration count stores 1. Bit 0 of ``f1`` always reads 1
 and bit 16 (bit 0 of ``f2``) always reads 0, so every stored setting is a permutation. A

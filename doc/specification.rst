@@ -365,7 +365,7 @@ reversed so that burst bit ``32w`` is word bit 0.
 
 Every outer backward pass shifts. With two or more iterations, ``lane_ctrl`` adds
 ``512-N`` alignment shifts (shifting in zeros) before the final iteration's outer
-backward pass, under that iteration's inner passes where they are long enough. The bit
+backward pass, under that iteration's inner passes and outer forward pass. The bit
 that leaves position 0 during the final pass is then the previous iteration's decision for
 the bit that enters. With one iteration there is no alignment. No shift of
 ``decision_reg``, alignment or decision, happens until ``out_unit`` has taken every word of
@@ -398,8 +398,10 @@ overlaps decoding: a 512-symbol burst arrives in 1,024 cycles or more into the l
 buffer while the other is decoded.
 
 For short bursts the outer passes still take 512 raw steps each, so a burst of ``N``
-symbols costs about ``I * (2N + 1024 + 4P)`` cycles, plus ``512-N`` alignment cycles where
-they do not hide under the inner passes (``N`` below 171).
+symbols costs about ``I * (2N + 1024 + 4P)`` cycles. The ``512-N`` alignment shifts add
+nothing for any ``N``. They start with the final iteration's inner forward pass and are
+done before its outer backward pass can start, because the two inner passes and the outer
+forward pass take ``2N + 539`` cycles (turnarounds in "Gate activity").
 
 Test inputs
 -----------
@@ -1092,3 +1094,345 @@ the copy with an offset of 64, which the bench passes and the check fails.
 Sign-off's mutant draw on A2's RTL catches 26 of 30 mutants over all modules and 20 of 20 in
 control logic. The four survivors are A0's (see "Verification"). The draw put no mutant in
 the start vector, which the faults and the start check above cover.
+
+Revision B0
+-----------
+
+B0 is a full-layer revision that replaces A2 in the chip. It keeps A2's pins, outline,
+port list and function, and it draws about half of A2's power, because each unit that
+works only part of the time now has a clock gate of its own. Its RTL in ``b0/rtl`` is a
+full copy of A2's patched RTL with the gates added. ``b0/b0.mk`` builds it with the
+project's flow, the settings in ``b0/settings.tcl`` and A0's pins, and
+``signoff/cpm_rx_b0.toml`` signs it off against A0's pins, pin order, outline and ports.
+
+The ID register is the only difference that software can see:
+
+======  ==========  ================  ===============================================
+bits    field       A0, A1, A2        B0
+======  ==========  ================  ===============================================
+31:8    ``'CPM'``   ``0x43504D``      ``0x43504D``
+7:4     revision    0                 1, from the tie cells ``u_cfg.u_revision_tie_0``
+                                      (high) to ``u_cfg.u_revision_tie_3`` (low)
+3:0     lanes       3                 3
+31:0    ID          ``0x43504D03``    ``0x43504D13``
+======  ==========  ================  ===============================================
+
+Each revision bit has a tie cell and a net of its own, kept through placement and repair,
+so that a metal-only respin of B0 can change the revision by moving a bit's load to the
+other tie.
+
+Power
+~~~~~
+
+Sign-off holds B0 to at most 150 mW and 44,250 nJ on the sustained workload at the typical
+corner (six 512-symbol bursts at eight iterations, two a lane, 295.1 us). On that run A2
+draws 190.11 mW and 56,103 nJ by sign-off's power check on its layout
+(``signoff run signoff/cpm_rx_a2.toml --only power``, run r13), so B0 has about 40 mW to
+find. The energy limit is 150 mW over A2's run time. It keeps a design from meeting the
+power goal by decoding more slowly.
+
+``python3 scripts/power_table.py build/signoff/a2_power/power/instances.tsv`` (about 10 s)
+splits sign-off's power of each instance by unit and by class. It reads the run's netlist,
+its pin activity and the kit's typical Liberty. Flops, macros and kept cells carry their
+unit in their names. Synthesis names every other cell flat, so each logic cell and buffer
+is shared among the units that its output reaches, and each clock buffer among the units in
+proportion to the clock pins below it. The totals agree with sign-off's to within 0.01 mW.
+A2 by unit, the three lanes added up, in mW:
+
+====================  ==========  =========  ==========  =====  =====  ======
+unit                  flop clock  flop data  clock tree  SRAM   logic   total
+====================  ==========  =========  ==========  =====  =====  ======
+filter                     17.50       0.15        7.15          0.58   25.39
+burst records               5.43       0.02        2.34          0.01    7.80
+lane control                0.88       0.14        0.54          0.12    1.68
+inner SISO                 28.97      14.51       11.16         19.00   73.64
+outer SISO                 13.52       3.58        5.01          3.66   25.77
+decision register           7.64       0.36        2.93          0.26   11.19
+observation buffers         1.88       0.03        0.81   1.99   0.15    4.86
+metric store                0.97       0.54        0.45  18.20   0.99   21.15
+LLR stores                  0.48       0.10        0.40   3.53   0.71    5.22
+spare cells                 1.42       0.06        0.72          0.02    2.21
+dispatcher snapshots        3.39       0.00        1.32          0.00    4.71
+dispatcher                  0.95       0.02        0.53          0.01    1.51
+register settings           1.65       0.00        0.61          0.00    2.26
+register counters           0.75       0.00        0.28          0.00    1.03
+register port               0.35       0.00        0.18          0.00    0.54
+output unit                 0.67       0.01        0.38          0.04    1.10
+resets                      0.02       0.00        0.02          0.00    0.04
+--------------------  ----------  ---------  ----------  -----  -----  ------
+total                      86.47      19.52       34.86  23.71  25.54  190.11
+====================  ==========  =========  ==========  =====  =====  ======
+
+The burst records are the registers of ``lane_ctrl`` that hold each buffer's
+configuration, sequence number, error flag and count, and the descriptor. The dispatcher
+snapshots are the configuration and sequence copies in the skid buffer, the stage register
+and the lane register. Logic includes 3.54 mW of repair, hold and scan-enable buffers. The
+lanes draw 60.05, 59.92 and 58.92 mW and the top units 11.21 mW, and the spread between
+lanes lies mostly in lane 2's inner SISO, 0.8 mW below the other two.
+
+The split of a flop's power between its clock pin and its data is an estimate. Every flop
+is an ``sg13g2_sdfrbpq_1`` or ``_2``, and we charge each of its clock cycles 0.0431 pJ, the
+energy that sign-off's timer books for the held states. That is twice the Liberty's
+0.0215 pJ, because the timer adds the pin's unconditional group to the conditional one. The
+3,266 flops whose D and Q never toggle in the run draw 0.0428 pJ a cycle, which bears the
+timer's figure out. Clock pins and tree together are 121 mW, and they scale with the
+cycles in which each clock runs. A lane holds a burst from its first sample to its last
+output word, so each lane clock runs 93.3% of the run, and behind it every register sees
+every edge, whether it loads or not. The 15,576 lane flops cost 78 mW at their clock pins
+alone.
+
+``make unit_activity`` runs the workload on A2's RTL in the simulator with counters bound
+into the units and macros (``tests/pins/activity_cpm_rx_tb.sv``) and prints each count as a
+share of the run's 36,889 ``clk`` cycles. A register loads in a cycle in which its enable is
+true, or, in a pipeline without enables, in which a token is in flight. The lanes count
+alike, except for lane 2's filter, whose last burst arrives at two samples in three cycles.
+
+=====================  =========  ============  ==========================================
+unit                   registers  clock runs    registers load
+=====================  =========  ============  ==========================================
+filter                 1,186      93.3%         5.6% (lane 2: 7.0%), samples arriving or
+                                                work in flight
+burst records          365        93.3%         0.02%, at first sample, end, loaded report
+                                                and completion of two bursts
+inner SISO             1,936      93.3%         45.3%, inner passes
+outer SISO             905        93.3%         45.1%, outer passes
+decision register      512        93.3%         22.2%, 8,192 shifts
+dispatcher snapshots   632        100%          0.03%, 12 cycles
+register settings      307        100%          0.02%, 7 cycles
+register counters      140        100%          0.03%, 12 cycles
+output unit            132        100%          0.3%, 108 cycles
+=====================  =========  ============  ==========================================
+
+The SRAMs draw access energy alone. The typical Liberty puts a macro's energy on its clock
+pin, chosen by the enables at the rising edge, and a clock edge without an access costs
+nothing. The accesses below are those of one lane in the run (each observation buffer
+takes one burst):
+
+=====================  ========  =======  ==========  =========
+macro                  write     read     writes      reads
+=====================  ========  =======  ==========  =========
+``obs0``, ``obs1``     63.4 pJ   49.6 pJ  256 each    8,192 each
+``metric``             80.0 pJ   68.9 pJ  16,384      16,384
+``llr_io``             23.5 pJ   19.6 pJ  8,192       16,384
+``llr_oi``             23.5 pJ   19.6 pJ  8,192       14,336
+=====================  ========  =======  ==========  =========
+
+That is 14.5 mW a lane and 43.4 mW for the block. Sign-off books 23.71 mW, because its
+timer weighs each condition of the table by the product of the pins' duty cycles, as if the
+enables were independent, whereas in the wrappers a write or read enable implies the macro
+enable. Either way the macro power follows the accesses. Every enabled cycle is a write or
+a read, and every read is used, so gating the macros' clocks would save only their pins'
+share of the tree. B0 leaves the macros on the lane clock. The one lever left is fewer
+accesses. Half of the observation reads fetch the word that the read before fetched, and
+holding that word would be worth 1.4 mW a lane by the Liberty (0.3 mW by sign-off), which
+B0 does not take.
+
+The saving of a gate is the clock-pin and tree power of the registers behind it, times the
+share of the lane clock's cycles (at the top, of all cycles) in which the gate stays shut.
+The shares come from the enables counted on A2's RTL. B0's RTL on A2's testbench
+(``make unit_activity_b0 ACTIVITY_B0_TB=build/a2/tb``) opens each gate in those cycles. The
+tree below each gate is the part of A2's tree that the table above gives to its registers.
+
+===================  =======================  ==========  ==========  ===========  =======
+gate                 registers                clock pins  clock tree  open         saving
+                                              (mW)        (mW)                     (mW)
+===================  =======================  ==========  ==========  ===========  =======
+filter               1,186 a lane                  17.50        7.15  5.6 to 7.0%    23.04
+record               365 a lane                     5.43        2.34  0.02%           7.77
+inner SISO           2,080 a lane, 144 of          31.10       12.18  45.3%          22.25
+                     them capture flops
+outer SISO           921 a lane, 16 of them        13.76        5.21  45.1%           9.80
+                     capture flops
+decision register    512 a lane                     7.64        2.93  22.2%           8.06
+snapshot             632                            3.39        1.32  0.03%           4.71
+register settings    307                            1.65        0.61  0.07%           2.26
+register counters    140                            0.75        0.28  0.08%           1.03
+-------------------  -----------------------  ----------  ----------  -----------  -------
+total                                              81.21       32.03                 78.92
+===================  =======================  ==========  ==========  ===========  =======
+
+The register gates' shares include the cycles of the power-up reset, in which they run
+too. The filter gate gives the most for its size, because the filter works about 1,040
+cycles a burst and idles through the 16,600 cycles of decoding. The SISO gates halve their
+units' clock power, since a lane alternates between inner and outer passes. The gates,
+their enables and the root buffers that reach them cost about 0.3 mW. One saving is left
+out of the table. In A2 the metric store's read data pass through both SISOs' first stages
+in every backward pass, so the idle SISO's pipeline and max trees toggle as well, and B0
+stops that with the clock.
+
+B0 should therefore draw about 190.1 - 78.9 + 0.3 = 111.5 mW, or 32,900 nJ, which meets
+both limits with 38 mW to spare. With the Liberty's clock-pin energy in place of the
+timer's (``--liberty-energy``), the gates still save 51.0 mW. Sign-off's power check on
+B0's final layout gives the figures below, beside A2's (run r13; B0's first full layout,
+before its pins were copied from A0, gave 101.29 mW). The script with ``--after``
+and B0's ``instances.tsv`` prints the unit rows.
+
+====================================  ============  ============
+figure                                A2 (run r13)  B0 (run r13)
+====================================  ============  ============
+power (mW)                                  190.11        103.14
+workload energy (nJ)                        56,103        30,437
+clock (mW)                                   34.86         15.34
+sequential (mW)                             105.99         46.65
+combinational (mW)                           25.54         17.51
+macro (mW)                                   23.71         23.64
+workload (ns)                              295,113       295,113
+lane cycles                                 16,681        16,681
+filter (mW)                                  25.39          2.96
+burst records (mW)                            7.80          0.12
+inner SISO (mW)                              73.64         41.06
+outer SISO (mW)                              25.77         16.53
+decision register (mW)                       11.19          4.42
+dispatcher snapshots (mW)                     4.71          0.04
+register settings and counters (mW)           3.29          0.07
+====================================  ============  ============
+
+The workload takes as long as on A2, since the lanes need the same cycles. Each gated unit
+falls by close to the saving estimated for its gate, except the inner SISO, which falls by
+half as much again. That is the toggling that the estimate left out.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gate is a ``clock_gate`` (``sg13g2_slgcp_1``) on the root clock, and its enable is
+high only in cycles in which a register behind it can change. A lane's unit gates stand
+beside its lane gate, not below it, so that every gated flop sits one gate deep in the
+tree. Each unit enable implies the lane enable. The lane gates are A0's and stay as they
+were (see "Clocks, resets and modes"). The first six gates below are in each lane
+(``gen_lane[L].u_lane``), the last three at the top.
+
+==================================  =========================================  ==============================
+gate                                enable                                     clocks
+==================================  =========================================  ==============================
+``u_clock_gate`` (A0)               ``wake | busy``                            lane control, the macros, the
+                                                                               metric store's capture flops
+``u_filter_gate``                   a sample or an end arriving, or work in    ``laurent_filter``
+                                    the filter (queue, flush, window, stages,
+                                    write, loaded report)
+``u_record_gate``                   ``record_load``: first sample, end,        the burst records
+                                    loaded report or burst complete
+``u_inner_gate``                    ``decoding & ~pass[1]``                    ``inner_siso``, the capture
+                                                                               flops of ``obs0``, ``obs1``
+                                                                               and ``llr_oi``
+``u_outer_gate``                    ``decoding & pass[1] & ~pass_waiting``     ``outer_siso``, the capture
+                                                                               flops of ``llr_io``
+``u_decision_gate``                 ``decision_valid | alignment_shift``       ``decision_reg``
+``u_dispatcher.u_snapshot_gate``    a first sample in the port register, the   the configuration and
+                                    stage register or the second skid entry,   sequence copies
+                                    or at the head of the skid buffer with a
+                                    lane free to take it
+``u_cfg.u_settings_gate``           a write, the cycle after a commit, or the  staging and active sets
+                                    core reset
+``u_cfg.u_counter_gate``            a count, or the core reset                 the four counters
+==================================  =========================================  ==============================
+
+``pass_waiting`` is ``pending & ~pass_start``. It keeps the outer gate shut while an outer
+backward pass waits for the output unit to take the previous burst. The snapshot gate stays
+shut in the same way while a first sample waits at the head of the skid buffer for a free
+lane.
+
+A gate may stop its unit only where stopping changes nothing. The registers of the filter,
+the records, the decision register, the snapshots, the settings and the counters load only
+under the conditions of their enables, so with the enable low no register would change
+anyway. The SISOs' pipelines have no enables and move in every cycle. Their gates stay open
+until the ``pass_done`` of their last pass, when the pipeline is empty, and the next pass's
+first token restarts every register without an enable before any of them is read. The
+recursion register, for example, loads the start vector with that token.
+
+Every enable comes from registers through a few gates. The latch of ``sg13g2_slgcp_1``
+takes its enable while ``clk`` is low and must hold it at the rising edge at its own clock
+pin. The gates stand near the root, and in B0's clock tree the lane gate, for example, sees
+that edge 1.0 to 1.4 ns before the flops at the leaves that launch its enable, so the
+enable path has only the rest of the period. Each gate's test enable is ``scan_en``, as on the lane gates, so that
+every flop is clocked in shift mode. No gate and no enable lies in an add-compare-select
+loop. The gates clock the loops' registers, and the loops themselves are A2's.
+
+The settings and counter gates also run while the core reset is held (``~rst_n`` in their
+enables). The flops' asynchronous reset needs no clock, but the simulator applies the
+reset values only at clock edges, and the register file must read its reset values after
+a core reset.
+
+Gate activity
+~~~~~~~~~~~~~
+
+The open cycles of each gate follow from the decode schedule. A pass of ``M`` steps costs
+``M + P`` cycles, where ``P`` counts the pipeline from the last token to ``pass_done`` and
+the cycle in which the next pass starts. ``P`` is 9 for the inner forward pass, 12 for the
+inner backward pass, 6 for the outer forward pass and 10 for the outer backward pass. The
+table gives the open cycles of one burst of ``N`` symbols and ``I`` iterations and the
+bound to which the check holds each gate.
+
+=========  ============================  =========  ========================================
+gate       open cycles a burst           N = 512,   bound of the check
+                                         I = 8
+=========  ============================  =========  ========================================
+filter     ``2N + 14``                   1,038      over a lane's run, at least ``2N + 6`` a
+                                                    burst plus 8 and at most each burst's
+                                                    input span plus 15, shut after a loaded
+                                                    report until the next input and from 22
+                                                    cycles after the lane's last input
+record     4                             4          open in the cycles of the four events
+inner      ``I (2N + 21)``               8,360      exactly this
+outer      ``1040 I``                    8,320      exactly this
+decision   ``I N``, plus ``512 - N`` if  4,096      exactly this
+           ``I > 1``
+snapshot   2                             2          open only while a first sample is on its
+                                                    way from the port to its lane, and at
+                                                    least once a burst
+settings   1 a write, 1 more a commit    none       exactly this
+counter    1 a count                     2          from the largest of the four counts to
+                                                    their sum
+=========  ============================  =========  ========================================
+
+The filter takes ``2N`` samples, six flush samples for the window of symbol ``N - 1``, one
+cycle in the sample queue and seven more until the last products are written and the
+loaded report leaves. An odd count has one sample less and one flush sample more. The
+inner gate runs from the start of the inner forward pass to the ``pass_done`` of the inner
+backward pass, and the outer gate likewise over the two outer passes. The decision register
+shifts once a real step of each outer backward pass, and the ``512 - N`` alignment shifts
+of a burst of two or more iterations come on top. The SISO and decision gates must also
+stay shut while the lane holds no burst. An outer backward pass that waits for the output
+unit keeps its gate shut, so the outer count is exact under output stalls as well. On the
+workload run, where each lane decodes two bursts of the table's size, the decoding gates
+open twice the table's values.
+
+``make b0_gate_check`` binds a probe to every clock gate and every lane around B0's
+testbench (``tests/pins/cpm_rx_b0_gates_tb.sv``, with the bounds in
+``tests/pins/b0_gate_bounds.svh``) and runs eight of the bench's runs in the simulator:
+workload, random, stalls, commits, malformed, iterations, fullscale and regs. It stands
+outside sign-off, whose testbench stays at the ports (see "Pin checks"). The runs with a
+core reset after power-up are left out, because the reset cuts bursts short. A burst's
+``N`` and ``I`` come from its descriptor at ``dec_desc``, and its window closes when the
+lane releases its buffer. The other events are taken at the ports and at the lane's
+interfaces, never from an enable, so a fault in an enable cannot move its own bound.
+
+``make test_b0_gate_check`` builds two faulty copies of B0's RTL and requires the workload
+run to fail with the gate named. ``b0/faults/gate_open.patch`` holds lane 1's inner gate
+open, which the bench passes. ``b0/faults/gate_closed.patch`` holds lane 0's decision gate
+shut, which fails the bench as well.
+
+Floorplan of B0
+~~~~~~~~~~~~~~~
+
+B0 is placed and routed anew on A0's outline with A0's pins, and it follows A0's
+floorplan (see "Floorplan") but for the changes below.
+
+- Each SISO's token pipeline (the registers ``stage_*``, ``start`` and ``forward_start``,
+  117 in the inner SISO and 132 in the outer) is held within 100 um of its recursion by a
+  placement region (``flow/siso_control.tcl``). The region is centred on the recursion's
+  registers as the first global placement leaves them, and the cells are then placed
+  again. In A2 and in B0's first layout the pipeline sat 1.0 to 1.2 mm from its recursion.
+  It runs from lane control, which the configuration bus holds in the west strip, to the
+  add-compare-select, and the placer spread it along the way.
+- Metal3 keeps back 0.30 of its tracks in global routing instead of 0.35. With the SISO
+  control at its recursion, lane 1's outer datapath needed one Metal3 track more than its
+  gcell had in front of the lane's inner-to-outer LLR store.
+- Each lane has a spare group at the inner recursion, one at the outer recursion and one at
+  its decision register. Each group's spare flops are clocked by its unit's gate, so that a
+  metal fix in the unit finds flops on the unit's clock. The groups spread over the rest of
+  the core keep their flops on the lane gate.
+
+The macro rows stand where A0's do, with 30 um gaps, so that B0's supply pins match A0's.
+At B0's first global route lane 2's observation gap carried one wire more than its tracks,
+and 40 um gaps cleared it. With the first two changes above the route also ends without
+overflow at 30 um, so the gaps went back to A0's.

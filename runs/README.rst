@@ -126,6 +126,15 @@ diagnosis and what followed.
      - 0
      - 0 (DRC and LVS pass)
      - no cell added, moved or resized; 26 nets changed, 7 spare cells taken
+   * - :doc:`r13_release_2_0`
+     - cf0cd69 (B0)
+     - B0 from the power table to release sign-off from a clean checkout, SIGNOFF PASS
+     - +0.584
+     - 0
+     - +0.108 (fast, both modes)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 2.214 mm2 of cells, 103.1 mW on the workload
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each revision,
 written by ``signoff run ... --record``. ``spare_cells.csv`` holds the spare cells of each
