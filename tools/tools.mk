@@ -21,6 +21,9 @@ export PNR_NAMES := tools/pnr_names.tcl
 # gates must stay single for the respin and the equivalence check.
 PNR_CTS_ARGS := -max_skew 0.20 -no_gate_clones
 
+# C0 also builds the clock latencies that its tree script sets on the SRAM clock pins as skew.
+C0_PNR_CTS_ARGS := $(PNR_CTS_ARGS) -latency_as_skew
+
 # Equivalence of the synthesized netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs one level down.
 EQUIVALENCE_DIR = $(BUILD)/equivalence
@@ -101,3 +104,17 @@ equivalence_routed_b0: b0_gds
 	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e 's|@THREADS@|$(B0_THREADS)|' -e '/^hints:/d' \
 	  tools/eqcheck.yaml.in > $(B0_EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(B0_EQUIVALENCE_DIR)) && eqcheck --config job.yaml
+
+# Equivalence of C0's routed netlist with C0's RTL, as for A0
+C0_EQUIVALENCE_DIR = $(C0_DIR)/equivalence
+
+.PHONY: equivalence_routed_c0
+equivalence_routed_c0: c0_gds
+	rm -rf $(C0_EQUIVALENCE_DIR)
+	mkdir -p $(C0_EQUIVALENCE_DIR)/inputs
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --threads $(C0_THREADS) --remove-port scan_out \
+	  -o $(C0_EQUIVALENCE_DIR)/inputs/ref.v $(C0_RTL_FILES) > $(C0_EQUIVALENCE_DIR)/ref.log 2>&1
+	python3 scripts/strip_ports.py --port scan_out $(C0_DIR)/flow/final.v > $(C0_EQUIVALENCE_DIR)/inputs/net.v
+	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e 's|@THREADS@|$(C0_THREADS)|' -e '/^hints:/d' \
+	  tools/eqcheck.yaml.in > $(C0_EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(C0_EQUIVALENCE_DIR)) && eqcheck --config job.yaml
