@@ -54,7 +54,7 @@ export FLOW_SETTINGS
 PIN_REFERENCE_DEF ?=
 export PIN_REFERENCE_DEF
 
-.PHONY: all synth floorplan place cts route eco gds views check_spares test_check_spares check_clocks test_check_clocks signoff_timing signoff check_floorplan test_check_floorplan early equivalence clean FORCE
+.PHONY: all synth floorplan place cts route eco gds views check_spares test_check_spares check_clocks test_check_clocks test_check_clock_schedule signoff_timing signoff check_floorplan test_check_floorplan early equivalence clean FORCE
 all: place
 
 # Content hashes
@@ -104,7 +104,7 @@ place: $(FLOW_DIR)/3_place.odb
 # Clock tree: spare cells, tree, setup and hold repair at both corners
 CORNER_VIEWS := $(KIT_VIEWS) $(FAST_LIB) $(MACRO_FAST_LIBS)
 LAYOUT_CONSTRAINTS := $(LAYOUT_SDC) $(FUNC_SDC)
-CTS_INPUTS := $(FLOW_SETTINGS) flow/cts.tcl flow/spares.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+CTS_INPUTS := $(FLOW_SETTINGS) flow/cts.tcl flow/macro_schedule.tcl flow/spares.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
               flow/settings/cts.tcl tools/tools.mk $(LAYOUT_CONSTRAINTS) $(CORNER_VIEWS) $(PLATFORM_DIR)/setRC.tcl $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/cts.sha256: $(CTS_INPUTS) FORCE
 	$(call input_hash,$(PNR_VERSION) $(PNR_CTS_ARGS))
@@ -193,9 +193,13 @@ test_check_spares: $(FLOW_DIR)/final.def
 	@rm -f $(FLOW_DIR)/spares_bad.def
 	@echo "test_check_spares: PASS, the moved group is caught"
 
+# SRAM clock schedule: the least and greatest lead in ns of each 512-word macro's read clock over its capture flops, for
+# each corner (for example "slow 0.40 0.75 fast 0.15 0.45"). Revisions that leave it empty keep the check as it was.
+MACRO_SCHEDULE ?=
+
 check_clocks: $(FLOW_DIR)/final.def
-	CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final $(PNR_RUN) -log $(FLOW_DIR)/check_clocks.log scripts/check_clocks.tcl > /dev/null 2>&1; \
-	  status=$$?; grep -E "^(clk|reg_clk|FAIL|clocks:)" $(FLOW_DIR)/check_clocks.log; exit $$status
+	CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final MACRO_SCHEDULE="$(MACRO_SCHEDULE)" $(PNR_RUN) -log $(FLOW_DIR)/check_clocks.log \
+	  scripts/check_clocks.tcl > /dev/null 2>&1; status=$$?; grep -E "^(clk|reg_clk|macro|FAIL|clocks:)" $(FLOW_DIR)/check_clocks.log; exit $$status
 
 # Failing case: the ready register clocked through two delay cells must break the port-register bound.
 test_check_clocks: $(FLOW_DIR)/final.def
@@ -207,6 +211,23 @@ test_check_clocks: $(FLOW_DIR)/final.def
 	  grep -q '^FAIL clk at slow: port register u_dispatcher.smp_ready' $(FLOW_DIR)/check_clocks_bad.log \
 	    || { echo "test_check_clocks: FAIL, the late register was not the one named"; exit 1; }
 	@echo "test_check_clocks: PASS, the late port register is caught"
+
+# Failing case: 512-word SRAMs clocked from the leaf net of one of their capture flops must each break the schedule.
+# The revision's window is used, else C0's.
+SCHEDULE_TEST_WINDOW = $(or $(MACRO_SCHEDULE),slow 0.40 0.75 fast 0.15 0.45)
+
+test_check_clock_schedule: $(FLOW_DIR)/final.def
+	CHECK_ODB=$(FLOW_DIR)/final.odb BAD_ODB=$(FLOW_DIR)/check_schedule_bad.odb $(PNR_RUN) -log $(FLOW_DIR)/check_schedule_bad_build.log \
+	  tests/clocks/unscheduled_macros.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/check_schedule_bad_build.log; exit 1; }
+	@CHECK_ODB=$(FLOW_DIR)/check_schedule_bad.odb MACRO_SCHEDULE="$(SCHEDULE_TEST_WINDOW)" $(PNR_RUN) -log $(FLOW_DIR)/check_schedule_bad.log \
+	  scripts/check_clocks.tcl > /dev/null 2>&1; status=$$?; grep -E "^(FAIL macro|clocks:)" $(FLOW_DIR)/check_schedule_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "test_check_clock_schedule: FAIL, the unscheduled macros passed"; exit 1; fi; \
+	  judged=$$(grep -E '^macro [a-z]+: .* capture flops' $(FLOW_DIR)/check_schedule_bad.log | cut -d' ' -f3 | sort -u | wc -l); \
+	  caught=$$(grep -E '^FAIL macro .* [AB]_CLK leads' $(FLOW_DIR)/check_schedule_bad.log | cut -d' ' -f3 | sort -u | wc -l); \
+	  if [ $$caught -eq 0 ] || [ $$caught -ne $$judged ]; then \
+	    echo "test_check_clock_schedule: FAIL, $$caught of $$judged macros named for their lead"; exit 1; fi
+	@rm -f $(FLOW_DIR)/check_schedule_bad.odb
+	@echo "test_check_clock_schedule: PASS, every unscheduled macro is caught"
 
 # Front end of the respin: every layer below Metal1 must match A0, since A1 changes only metal and vias.
 # A0 is read as it stands and never rebuilt here.
@@ -327,3 +348,6 @@ include b0/b0.mk
 include b0/bench.mk
 include tools/b0_gates.mk
 include tools/power.mk
+include c0/c0.mk
+include c0/bench.mk
+include tools/c0_gates.mk

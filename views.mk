@@ -1,7 +1,7 @@
 # Hand-off views of each layout revision and their checks, included by the Makefile
 
 # The views are written from a layout as it stands in the build folder. make does not rebuild the layout here, so a
-# views target never starts the flow or an ECO: build the revision first (make gds, make a1 a1_gds, make b0_gds).
+# views target never starts the flow or an ECO: build the revision first (make gds, make a1 a1_gds, make b0_gds, make c0_gds).
 TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MACRO_TYP_LIBS := $(foreach macro,$(MACROS),$(BUILD)/kit/$(macro)_typ_1p20V_25C.lib)
 VIEW_CORNERS := slow typ fast
@@ -22,12 +22,14 @@ CHECK_VIEWS_TIMING = python3 scripts/check_views.py --run "$(VIEW_CHECK_RUN)" --
 CHECK_VIEWS_LAYOUT = $(PYTHON_EXE) scripts/check_views_layout.py --layer-properties $(PLATFORM_DIR)/sg13g2.lyp \
                      --pins doc/integration.rst
 
-# $(1) views folder, $(2) layout files without their extension, $(3) check folder; expanded inside views_targets
+# $(1) views folder, $(2) layout files without their extension, $(3) check folder, $(4) constraints by mode;
+# expanded inside views_targets
 define check_views_run
 	@mkdir -p $(3)
 	@start=$$$$(date +%s); \
 	  $(CHECK_VIEWS_LAYOUT) --views $(1) > $(3)/layout.log 2>&1 & layout=$$$$!; \
-	  $(CHECK_VIEWS_TIMING) --views $(1) --layout $(2) --work $(3) > $(3)/timing.log 2>&1; timing=$$$$?; \
+	  $(CHECK_VIEWS_TIMING) --views $(1) --layout $(2) --work $(3) $(addprefix --constraints ,$(4)) > $(3)/timing.log 2>&1; \
+	  timing=$$$$?; \
 	  wait $$$$layout; layout=$$$$?; \
 	  cat $(3)/timing.log $(3)/layout.log; \
 	  echo "check of $(1) against $(2): $$$$(( $$$$(date +%s) - start )) s"; \
@@ -45,11 +47,14 @@ $(1)/layout.sha256: FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "layout changed: $$@"; fi
 endef
 
+# Constraints of a mode: $(1) mode, $(2) a revision's MODE=SDC pairs, else constraints/MODE.sdc
+mode_constraints = $(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(2))),constraints/$(1).sdc)
+
 # SDC view of one mode at one corner, written by a session with that corner alone, as sign-off times it
-# $(1) mode, $(2) views folder, $(3) layout files without their extension, $(4) corner
+# $(1) mode, $(2) views folder, $(3) layout files without their extension, $(4) corner, $(5) the mode's constraints
 define sdc_view
-$(2)/$(DESIGN)_$(1)_$(4).sdc: flow/views_sdc.tcl constraints/$(1).sdc $(VIEW_KIT) $(2)/layout.sha256
-	VIEW_MODE=$(1) VIEW_CORNER=$(4) VIEW_SDC=constraints/$(1).sdc VIEWS_DIR=$(2) VIEW_LAYOUT=$(3) \
+$(2)/$(DESIGN)_$(1)_$(4).sdc: flow/views_sdc.tcl $(5) $(VIEW_KIT) $(2)/layout.sha256
+	VIEW_MODE=$(1) VIEW_CORNER=$(4) VIEW_SDC=$(5) VIEWS_DIR=$(2) VIEW_LAYOUT=$(3) \
 	  VIEW_DEF_SHA256=$$$$(sha256sum $(3).def | cut -d ' ' -f 1) \
 	  $(PNR_RUN) -log $(2)/sdc_$(1)_$(4).log flow/views_sdc.tcl > /dev/null 2>&1 || { tail -20 $(2)/sdc_$(1)_$(4).log; exit 1; }
 	@grep "^sdc view:" $(2)/sdc_$(1)_$(4).log
@@ -66,7 +71,7 @@ endef
 
 # Targets of a revision: its views, and the check of them
 # The check judges the views folder as it stands and makes nothing first.
-# $(1) views target, $(2) views folder, $(3) layout files without their extension
+# $(1) views target, $(2) views folder, $(3) layout files without their extension, $(4) constraints by mode
 define views_targets
 .PHONY: $(1) check_$(1)
 $(1): $(foreach corner,$(VIEW_CORNERS),$(2)/$(DESIGN)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(2)/$(DESIGN)_$(mode)_$(corner).sdc))
@@ -78,14 +83,15 @@ $(1): $(foreach corner,$(VIEW_CORNERS),$(2)/$(DESIGN)_$(corner).lib) $(foreach m
 	@ls -l $(2)
 
 check_$(1):
-	$(call check_views_run,$(2),$(3),$(VIEWS_CHECK_DIR)/$(1))
+	$(call check_views_run,$(2),$(3),$(VIEWS_CHECK_DIR)/$(1),$(4))
 endef
 
-# A revision's views: target name, views folder and layout files without their extension
+# A revision's views: target name, views folder, layout files without their extension, and MODE=SDC pairs where a
+# mode's constraints are not constraints/MODE.sdc
 revision_views = $(eval $(call layout_stamp,$(2),$(3))) \
-  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_view,$(mode),$(2),$(3),$(corner))))) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_view,$(mode),$(2),$(3),$(corner),$(call mode_constraints,$(mode),$(4)))))) \
   $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner),$(2),$(3)))) \
-  $(eval $(call views_targets,$(1),$(2),$(3)))
+  $(eval $(call views_targets,$(1),$(2),$(3),$(4)))
 
 VIEWS_DIR := $(BUILD)/views
 A1_VIEWS_DIR := $(BUILD)/views_a1
@@ -97,6 +103,10 @@ $(call revision_views,views_a2,$(A2_VIEWS_DIR),$(A2_LAYOUT_DIR)/final)
 # B0's layout folder is spelled out, because b0/b0.mk, which names it, is included after this file.
 B0_VIEWS_DIR := $(BUILD)/views_b0
 $(call revision_views,views_b0,$(B0_VIEWS_DIR),$(BUILD)/b0/flow/final)
+
+# C0's functional mode has constraints of its own, at 7.2 ns.
+C0_VIEWS_DIR := $(BUILD)/views_c0
+$(call revision_views,views_c0,$(C0_VIEWS_DIR),$(BUILD)/c0/flow/final,func=constraints/c0/func.sdc)
 
 # Failing cases, each against A0's views and layout
 # A0's SDC views read on A1's layout: the header names another DEF, and A1's tree gives clk another reference
@@ -156,4 +166,5 @@ test_check_views:
 
 # Views of the four revisions and their checks, for a release; the layouts must be built first
 .PHONY: release_views
-release_views: views views_a1 views_a2 views_b0 check_views check_views_a1 check_views_a2 check_views_b0 test_check_views
+release_views: views views_a1 views_a2 views_b0 views_c0 check_views check_views_a1 check_views_a2 check_views_b0 check_views_c0 \
+               test_check_views

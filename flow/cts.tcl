@@ -18,6 +18,9 @@ estimate_parasitics -placement
 repair_design
 
 # Clock tree
+if {[info exists macro_schedule_masters]} {
+  source flow/macro_schedule.tcl
+}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$::env(PNR_CTS_ARGS)
 set_propagated_clock [all_clocks]
 

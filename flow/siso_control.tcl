@@ -17,20 +17,34 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     }
     set x [expr {$x / [llength $metrics]}]
     set y [expr {$y / [llength $metrics]}]
-    set reach [expr {int($siso_control_reach * $dbu)}]
+    set members {}
+    foreach pattern $siso_control_flops {
+      foreach cell [get_cells -filter "is_sequential == 1" $path.$pattern] {
+        lappend members [sta::sta_to_db_inst $cell]
+      }
+    }
+
+    # With a fill density given, the box is only as large as its registers need, so that the placer keeps no
+    # empty square around them.
+    set reach_um $siso_control_reach
+    if {[info exists siso_control_density]} {
+      set area 0.0
+      foreach inst $members {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+      }
+      set reach_um [expr {min($siso_control_reach, 0.5 * sqrt($area / $siso_control_density))}]
+    }
+    set reach [expr {int($reach_um * $dbu)}]
 
     set region [odb::dbRegion_create $block control_lane${lane}_$unit]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [expr {int($x) - $reach}] [expr {int($y) - $reach}] [expr {int($x) + $reach}] [expr {int($y) + $reach}]
     set group [odb::dbGroup_create $region control_lane${lane}_$unit]
-    set count 0
-    foreach pattern $siso_control_flops {
-      foreach cell [get_cells -filter "is_sequential == 1" $path.$pattern] {
-        $group addInst [sta::sta_to_db_inst $cell]
-        incr count
-      }
+    foreach inst $members {
+      $group addInst $inst
     }
     puts [format "siso control: lane %d %s, %d registers kept within %.0f um of (%.0f, %.0f)" \
-      $lane $unit $count $siso_control_reach [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      $lane $unit [llength $members] $reach_um [expr {$x / $dbu}] [expr {$y / $dbu}]]
   }
 }

@@ -89,11 +89,57 @@ for {set columns [expr {int(sqrt($grid_needed * $core_width / $core_height))}]} 
   }
   if {[llength $points] >= $grid_needed} break
 }
+# Where several gates may clock a grid group, the group takes the gate of its lane's nearest flop, so that no gate's
+# tree has to reach across the lane for its spares.
+proc gate_flop_locations {lane gate_name} {
+  set gate [[ord::get_db_block] findInst "gen_lane\[$lane\].u_lane.$gate_name.u_gate"]
+  if {$gate eq "NULL"} {
+    error "spares: lane $lane has no clock gate $gate_name"
+  }
+  set locations {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lappend locations [micron_location $inst]
+    }
+  }
+  return $locations
+}
+
+proc nearest_gate {lane gates locations x y} {
+  set best ""
+  set best_distance 1e30
+  foreach gate_name $gates {
+    foreach location [dict get $locations "$lane $gate_name"] {
+      lassign $location flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $gate_name
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+if {[info exists spare_grid_gates]} {
+  set grid_gate_locations {}
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
+    foreach gate_name $spare_grid_gates {
+      dict set grid_gate_locations "$lane $gate_name" [gate_flop_locations $lane $gate_name]
+    }
+  }
+}
+
 set index 0
 foreach point $points {
   lassign $point x y
   set lane [expr {min($lane_count - 1, int(($core_y1 - $y) / $band_height))}]
-  lappend groups [list ${spare_prefix}grid_$index $lane $spare_grid_gate $x $y]
+  set grid_gate $spare_grid_gate
+  if {[info exists spare_grid_gates]} {
+    set grid_gate [nearest_gate $lane $spare_grid_gates $grid_gate_locations $x $y]
+  }
+  lappend groups [list ${spare_prefix}grid_$index $lane $grid_gate $x $y]
   incr index
 }
 

@@ -1,4 +1,4 @@
-# Clock latency and skew per clock and corner, and the port registers against the mean arrival
+# Clock latency and skew, port registers against the mean arrival, and the SRAM clock schedule
 
 source flow/corners.tcl
 if {[info exists ::env(PNR_NAMES)]} {
@@ -119,6 +119,175 @@ foreach clock [all_clocks] {
 }
 report_clock_skew -setup
 report_clock_skew -hold
+
+# SRAM clock schedule
+# Revisions whose SRAM reads miss the period clock those macros early. The read clock pin of each macro must lead the
+# mean arrival of the flops that capture its outputs by an amount inside the window that MACRO_SCHEDULE gives for each
+# corner (for example "slow 0.40 0.75 fast 0.15 0.45"). Without MACRO_SCHEDULE none of this runs.
+proc setting {name default} {
+  if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc slow_slew {pin} {
+  with_output_to_variable text {
+    report_slews -scenes slow -digits 6 $pin
+  }
+  set worst ""
+  foreach pair [regexp -all -inline {[0-9.]+:[0-9.]+} $text] {
+    foreach value [split $pair :] {
+      if {$worst eq "" || $value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+proc slow_load {net} {
+  with_output_to_variable text {
+    report_net -scene slow -digits 6 [get_full_name $net]
+  }
+  if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+    return ""
+  }
+  expr {$high eq "" ? $low : max($low, $high)}
+}
+
+set windows [setting MACRO_SCHEDULE ""]
+if {$windows ne ""} {
+  if {[llength $windows] % 3} {
+    error "MACRO_SCHEDULE must hold a corner, the least and the greatest lead for each corner: $windows"
+  }
+  set masters [setting MACRO_SCHEDULE_MASTERS {RM_IHPSG13_1P_512x64* RM_IHPSG13_2P_512x16*}]
+  set slew_limit [setting MACRO_CLOCK_SLEW 0.20]
+  set load_limit [setting MACRO_OUTPUT_LOAD 0.010]
+
+  set macros {}
+  foreach master $masters {
+    lappend macros {*}[get_cells -filter "ref_name =~ $master"]
+  }
+  if {![llength $macros]} {
+    lappend failures "macro schedule: no instance of $masters"
+  }
+
+  foreach macro $macros {
+    set macro_name [get_full_name $macro]
+    set label "macro $macro_name ([get_property $macro ref_name])"
+
+    # Clocked pins
+    # The BIST clock pins are tied off and carry no clock.
+    set clock_pins {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+      if {[get_property $pin is_clock] && [llength [get_property $pin clocks]]} {
+        dict set clock_pins [get_name $pin] $pin
+      }
+    }
+
+    # Capture flops and the read port
+    set flop_pins {}
+    set read_pins {}
+    set captured_outputs {}
+    foreach output [get_pins -of_objects $macro -filter "direction == output"] {
+      set captured 0
+      foreach end [all_fanout -from $output -endpoints_only -flat] {
+        if {[catch {get_cells -of_objects $end} cell] || $cell eq "" || ![get_property $cell is_sequential]} {
+          continue
+        }
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+          if {[get_property $pin is_clock]} {
+            dict set flop_pins [get_full_name $pin] $pin
+          }
+        }
+        set captured 1
+      }
+      if {!$captured} {
+        continue
+      }
+      lappend captured_outputs $output
+      foreach edge [get_timing_edges -to $output] {
+        set from [get_name [get_property $edge from_pin]]
+        if {[dict exists $clock_pins $from]} {
+          dict set read_pins $from 1
+        }
+      }
+    }
+    if {![dict size $flop_pins] || ![dict size $read_pins]} {
+      lappend failures "$label: no capture flops or no clocked read pin found"
+      continue
+    }
+
+    # Slew and load at the slow corner
+    set slews {}
+    dict for {name pin} $clock_pins {
+      set slew [slow_slew $pin]
+      if {$slew eq ""} {
+        lappend failures "$label at slow: no slew found at $name"
+        continue
+      }
+      lappend slews [format "%s slew %.3f ns" $name $slew]
+      if {$slew > $slew_limit} {
+        lappend failures [format "%s at slow: %s slew %.3f ns over %.3f" $label $name $slew $slew_limit]
+      }
+    }
+    set worst_load 0.0
+    set worst_output ""
+    foreach output $captured_outputs {
+      set load [slow_load [get_nets -of_objects $output]]
+      if {$load eq ""} {
+        lappend failures "$label at slow: no load found at [get_name $output]"
+        continue
+      }
+      if {$load > $load_limit} {
+        lappend failures [format "%s at slow: %s load %.4f pF over %.4f" $label [get_name $output] $load $load_limit]
+      }
+      if {$load > $worst_load} {
+        set worst_load $load
+        set worst_output [get_name $output]
+      }
+    }
+    puts [format "macro slow: %s %s, DOUT load %.4f pF at most (%s), limits %.3f ns and %.4f pF" \
+      $macro_name [join $slews ", "] $worst_load $worst_output $slew_limit $load_limit]
+
+    # Lead of the read clock over the capture flops
+    foreach {corner low high} $windows {
+      foreach read_name [dict keys $read_pins] {
+        set read_pin [dict get $clock_pins $read_name]
+        set clock [lindex [get_property $read_pin clocks] 0]
+        set times {}
+        dict for {name pin} $flop_pins {
+          set time [latency $pin $clock $corner]
+          if {$time ne ""} {
+            lappend times $time
+          }
+        }
+        set arrival [latency $read_pin $clock $corner]
+        if {![llength $times] || $arrival eq ""} {
+          lappend failures "$label at $corner: no latency found for $read_name or its capture flops"
+          continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set lead [expr {$mean - $arrival}]
+        set others {}
+        dict for {name pin} $clock_pins {
+          if {$name ne $read_name} {
+            set time [latency $pin $clock $corner]
+            lappend others [expr {$time eq "" ? "$name none" : [format "%s at %.3f" $name $time]}]
+          }
+        }
+        set other_text [expr {[llength $others] ? " ([join $others {, }])" : ""}]
+        puts [format "macro %s: %s %s at %.3f ns%s, %d capture flops at %.3f mean, lead %.3f, window %.2f to %.2f" \
+          $corner $macro_name $read_name $arrival $other_text [llength $times] $mean $lead $low $high]
+        if {$lead < $low || $lead > $high} {
+          lappend failures [format "%s at %s: %s leads its capture flops by %.3f ns, outside %.2f to %.2f" \
+            $label $corner $read_name $lead $low $high]
+        }
+      }
+    }
+  }
+}
 
 foreach failure $failures {
   puts "FAIL $failure"

@@ -83,6 +83,8 @@ def main():
     parser.add_argument("--anchor", action="append",
                         help="KIND:FLOPS:GATE, a group spare_KIND_laneN within reach of lane N's flops named FLOPS*, "
                              "its spare flops on lane N's GATE (default: A0's groups)")
+    parser.add_argument("--grid-gate", action="append",
+                        help="gate of a lane that may clock the grid groups' spare flops (default: the lane gate)")
     parser.add_argument("--revision-ties", action="store_true",
                         help="hold the ID's revision tie cells instead of A0's cells for the metal-only respin")
     args = parser.parse_args()
@@ -117,7 +119,8 @@ def main():
     check.expect(share >= SHARE_TARGET, f"spare share {share:.2%} is under {SHARE_TARGET:.0%}")
 
     # Groups: kinds, tied inputs, scan flops on a lane clock and in a chain
-    gate_names = {gate for _, _, gate in anchors} | {GRID_GATE}
+    grid_gates = set(args.grid_gate or [GRID_GATE])
+    gate_names = {gate for _, _, gate in anchors} | grid_gates
     lane_gates = {f"gen_lane[{lane}].u_lane.{gate}.u_gate": (lane, gate) for lane in range(LANES) for gate in gate_names}
     group_gates = {f"spare_{kind}_lane{lane}": (lane, gate) for kind, _, gate in anchors for lane in range(LANES)}
     for group, members in sorted(groups.items()):
@@ -143,7 +146,7 @@ def main():
                 check.expect(lane_gates[gate[0]] == group_gates[group],
                              f"{name} is clocked by {gate[0]}, not by lane {group_gates[group][0]}'s {group_gates[group][1]}")
             elif on_gate:
-                check.expect(lane_gates[gate[0]][1] == GRID_GATE, f"{name} is clocked by {gate[0]}, not by a lane gate")
+                check.expect(lane_gates[gate[0]][1] in grid_gates, f"{name} is clocked by {gate[0]}, not by a lane gate")
             chain_in = trace_back(design, cells, pin_net, net_pins, name, "SCD", {"A"})
             check.expect(chain_in is not None and (chain_in[0] == "PIN" or chain_in[1] == "Q"),
                          f"{name}/SCD is not on a scan chain")

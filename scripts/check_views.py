@@ -129,7 +129,7 @@ def check_sdc(args, env, pool, failures):
     for mode in args.modes:
         for corner in args.corners:
             view = os.path.join(args.views, f"{DESIGN}_{mode}_{corner}.sdc")
-            for role, sdc, helper in (("constraints", f"constraints/{mode}.sdc", "1"), ("view", view, "0")):
+            for role, sdc, helper in (("constraints", args.constraints[mode], "1"), ("view", view, "0")):
                 out = os.path.join(args.work, f"sdc_{mode}_{corner}_{role}.txt")
                 if os.path.exists(out):
                     os.remove(out)
@@ -247,10 +247,16 @@ def main():
     parser.add_argument("--parts", default="sdc,models")
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--modes", default=",".join(MODES))
+    parser.add_argument("--constraints", action="append", default=[],
+                        help="MODE=SDC, the project's constraints of a mode (default constraints/MODE.sdc)")
     args = parser.parse_args()
     args.parts = args.parts.split(",")
     args.corners = args.corners.split(",")
     args.modes = args.modes.split(",")
+    given = dict(entry.split("=", 1) for entry in args.constraints)
+    args.constraints = {mode: given.pop(mode, f"constraints/{mode}.sdc") for mode in args.modes}
+    if given:
+        parser.error(f"constraints of modes that are not checked: {', '.join(sorted(given))}")
     start = time.time()
     failures = []
     notes = []
