@@ -5,6 +5,7 @@ PINS_TB_DIR = tb
 PINS_RTL_DIR = rtl
 PINS_PLUSARGS =
 PINS_STAGE_VALID_CASE = yes
+PINS_PERIOD = 8
 PINS_TOP := cpm_rx_pins_tb
 PINS_BENCH := tests/pins/cpm_rx_pins_tb.sv
 PINS_RUNS := workload random stalls commits malformed iterations fullscale reset_core reset_reg reset_both regs phases
@@ -13,7 +14,7 @@ PINS_RUN = poppy sim -nospecify --timescale 1ns/1ps --top $(PINS_TOP) --seed 1
 
 # One bench run with the checkers bound: files list, run name, log
 define pins_run
-$(PINS_RUN) -f $(1) +test=$(2) $(PINS_PLUSARGS) +period_ns=8 > $(3) 2>&1; status=$$?; \
+$(PINS_RUN) -f $(1) +test=$(2) $(PINS_PLUSARGS) +period_ns=$(PINS_PERIOD) > $(3) 2>&1; status=$$?; \
   if [ $$status -ne 0 ] || grep -qE '^(PINS|BENCH) FAIL' $(3) || ! grep -qx 'PINS PASS' $(3) || ! grep -qx 'BENCH PASS' $(3); then \
     echo "pin_checks: $(2) FAIL (exit $$status)"; false; fi
 endef
