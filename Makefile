@@ -306,21 +306,21 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Continuous integration: function, the flow through routing, the project's own checks, constraints and equivalence
-# A0 with its respins, B0's function and B0's layout run side by side as make runs of their own, each with its log, once
-# the kit views that they share are in place.
+# A0 with its respins, and the function and layout of B0 and of C0, run side by side as make runs of their own, each with its log, once
+# A0's floorplan, whose pins B0 and C0 copy, and the kit views that they share are in place.
 check_a: model_test reset_xcheck test_reset_xcheck pin_checks test_pin_checks function gds check_floorplan test_check_floorplan \
          check_spares test_check_spares check_clocks test_check_clocks scan_shift test_scan_shift early signoff_timing \
          equivalence equivalence_routed check_a1 check_a2
 	@echo "check_a: all steps passed"
 
-CHECK_PARTS := check_a check_b0_function check_b0_layout
+CHECK_PARTS := check_a check_b0_function check_b0_layout check_c0_function check_c0_layout
 .PHONY: check_a kit_views check_parts
 kit_views: $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS)
 
-check: kit_views
+check: kit_views $(FLOW_DIR)/2_floorplan.def
 	@mkdir -p $(BUILD)/check
 	@for part in $(CHECK_PARTS); do \
-	  { start=$$(date +%s); $(MAKE) --no-print-directory $$part > $(BUILD)/check/$$part.log 2>&1; \
+	  { start=$$(date +%s); $(MAKE) --no-print-directory A0_PINS_READY=1 $$part > $(BUILD)/check/$$part.log 2>&1; \
 	    echo "$$? $$(( $$(date +%s) - start ))" > $(BUILD)/check/$$part.status; } & \
 	done; wait
 	@failed=0; for part in $(CHECK_PARTS); do \
@@ -351,3 +351,4 @@ include tools/power.mk
 include c0/c0.mk
 include c0/bench.mk
 include tools/c0_gates.mk
+include tools/c0_survivors.mk

@@ -11,20 +11,24 @@ C0_FLOW = $(MAKE) --no-print-directory THREADS=$(C0_THREADS) SYNTH_DIR=$(C0_DIR)
 # Lead of each 512-word SRAM's read clock over its capture flops, in ns (specification, "Revision C0", "Clock schedule")
 C0_MACRO_SCHEDULE := slow 0.40 0.75 fast 0.15 0.45
 
+# C0's pins are A0's, copied from A0's floorplan. Where the caller has built that floorplan first (A0_PINS_READY=1, as
+# make check does), C0 takes it as it stands and leaves A0's stage hashes to A0's own run beside it.
+C0_PIN_REFERENCE = $(if $(A0_PINS_READY),,$(FLOW_DIR)/2_floorplan.def)
+
 .PHONY: c0_synth c0_place c0_cts c0_route c0_gds
-c0_synth: $(FLOW_DIR)/2_floorplan.def
+c0_synth: $(C0_PIN_REFERENCE)
 	$(C0_FLOW) synth
 
-c0_place: $(FLOW_DIR)/2_floorplan.def
+c0_place: $(C0_PIN_REFERENCE)
 	$(C0_FLOW) place
 
-c0_cts: $(FLOW_DIR)/2_floorplan.def
+c0_cts: $(C0_PIN_REFERENCE)
 	$(C0_FLOW) cts
 
-c0_route: $(FLOW_DIR)/2_floorplan.def
+c0_route: $(C0_PIN_REFERENCE)
 	$(C0_FLOW) route
 
-c0_gds: $(FLOW_DIR)/2_floorplan.def
+c0_gds: $(C0_PIN_REFERENCE)
 	$(C0_FLOW) gds
 
 # A0's final DEF, which C0's pins, pin order, outline and ports must equal
@@ -47,9 +51,10 @@ c0_layout_checks: c0_gds
 # As for B0, the pin checks' case of the outer SISO's unreset valid bits does not apply, since the outer gate holds them.
 c0_rtl_checks: c0_tb
 	$(MAKE) --no-print-directory reset_xcheck test_reset_xcheck RTL_FILES="$(C0_RTL_FILES)" XCHECK_DIR=$(C0_DIR)/xcheck \
-	  XCHECK_PLUSARGS=+id=43504d23
+	  XCHECK_PLUSARGS="+id=43504d23 +period_ns=7.2"
 	$(MAKE) --no-print-directory pin_checks test_pin_checks RTL_FILES="$(C0_RTL_FILES)" PINS_RTL_DIR=c0/rtl \
-	  PINS_TB_DIR=$(C0_DIR)/tb PINS_DIR=$(C0_DIR)/pins PINS_PLUSARGS="+cases=tests/cases/a2 +gates=21" PINS_STAGE_VALID_CASE=
+	  PINS_TB_DIR=$(C0_DIR)/tb PINS_DIR=$(C0_DIR)/pins PINS_PLUSARGS="+cases=tests/cases/a2 +gates=21" PINS_STAGE_VALID_CASE= \
+	  PINS_PERIOD=7.2
 
 early_c0: c0_place
 	signoff run signoff/cpm_rx_c0.toml --early $(C0_DIR)/flow/3_place.def --out $(BUILD)/signoff/early_c0
@@ -71,8 +76,14 @@ c0_timing_classes: c0_gds
 	$(call timing_classes,$(C0_DIR)/flow/final,constraints/c0/func.sdc,func,$(C0_DIR)/flow/timing_classes_func.log)
 	$(call timing_classes,$(C0_DIR)/flow/final,constraints/shift.sdc,shift,$(C0_DIR)/flow/timing_classes_shift.log)
 
+# The two mutants that survive sign-off's draw on C0's RTL: the inner pass_done term, proved equal under the lane's
+# token rule, and the outer valid bits' reset, caught at the SRAM pins, each with its failing case
+.PHONY: c0_survivor_checks
+c0_survivor_checks: c0_tb
+	$(MAKE) --no-print-directory c0_pass_done_proof test_c0_pass_done_proof c0_write_check test_c0_write_check
+
 # Continuous integration of C0 in two parts, as for B0
-check_c0_function: function_c0 c0_rtl_checks c0_gate_check test_c0_gate_check
+check_c0_function: function_c0 c0_rtl_checks c0_gate_check test_c0_gate_check c0_survivor_checks
 	@echo "check_c0_function: all steps passed"
 
 check_c0_layout: c0_layout_checks early_c0 signoff_timing_c0 equivalence_routed_c0
@@ -81,7 +92,7 @@ check_c0_layout: c0_layout_checks early_c0 signoff_timing_c0 equivalence_routed_
 check_c0: check_c0_function check_c0_layout
 
 # The release run of C0: its layout and checks, then every sign-off check against A0's pins and outline
-signoff_c0: c0_rtl_checks c0_gate_check test_c0_gate_check c0_layout_checks equivalence_routed_c0 $(C0_DIR)/a0_final.def
+signoff_c0: c0_rtl_checks c0_gate_check test_c0_gate_check c0_survivor_checks c0_layout_checks equivalence_routed_c0 $(C0_DIR)/a0_final.def
 	signoff run signoff/cpm_rx_c0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpm_rx_c0
 
 # Pictures of C0's routed layout and of its units, placed beside the documents

@@ -55,3 +55,17 @@ cpm_rx_b0,setup_slack_ns,0.583695
 cpm_rx_b0,synth_cells,114550
 cpm_rx_b0,timed_endpoints,74542
 cpm_rx_b0,wire_length_um,7.21815e+06
+cpm_rx_c0,bench_lane_cycles,16681
+cpm_rx_c0,cell_area_um2,2.22469e+06
+cpm_rx_c0,core_area_um2,5.77152e+06
+cpm_rx_c0,die_area_um2,5.88396e+06
+cpm_rx_c0,excepted_endpoints,4904
+cpm_rx_c0,exceptions,21
+cpm_rx_c0,hold_slack_ns,0.06847
+cpm_rx_c0,max_delays_ns,35.2
+cpm_rx_c0,period_ns,7.2
+cpm_rx_c0,power_mw,110.871
+cpm_rx_c0,setup_slack_ns,0.182288
+cpm_rx_c0,synth_cells,114809
+cpm_rx_c0,timed_endpoints,74560
+cpm_rx_c0,wire_length_um,7.24947e+06

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock tree of a routed DEF: clock nets, tree buffers, clock gates, sinks and routed wire length."""
+"""Clock tree of a routed DEF: clock nets, tree buffers and inverters, clock gates, sinks and routed wire length."""
 
 import argparse
 import re
@@ -23,7 +23,7 @@ def summary(path):
         pins = re.findall(r"\( (\S+) (\w+) \)", block.split("+ ROUTED")[0] if "+ ROUTED" in block else block.split(";")[0])
         for instance, pin in pins:
             master = masters.get(instance, "")
-            if pin in ("X", "GCLK"):
+            if pin in ("X", "Y", "GCLK"):
                 drivers.add(instance)
             elif pin in ("CLK", "A_CLK", "B_CLK") and "slgcp" not in master:
                 sinks += 1
