@@ -111,3 +111,8 @@ c0_timing_table: b0_gds
 	signoff run $(C0_TABLE_DIR)/b0_at_c0.toml --only slack -j $(C0_THREADS) --out $(BUILD)/signoff/table_b0 || true
 	$(call timing_classes,$(B0_DIR)/flow/final,constraints/c0/func.sdc,func,$(C0_TABLE_DIR)/b0_func.log)
 	$(call timing_classes,$(B0_DIR)/flow/final,constraints/shift.sdc,shift,$(C0_TABLE_DIR)/b0_shift.log)
+
+# Function of C0: lock, bench at 7.2 ns, coverage and mutants
+.PHONY: function_c0
+function_c0: c0_tb
+	signoff run signoff/cpm_rx_c0.toml --only lock,design,bench,coverage,mutants -j $(C0_THREADS) --out $(BUILD)/signoff/function_c0
