@@ -62,6 +62,7 @@ cpm_rx_c0,die_area_um2,5.88396e+06
 cpm_rx_c0,excepted_endpoints,4904
 cpm_rx_c0,exceptions,21
 cpm_rx_c0,hold_slack_ns,0.06847
+cpm_rx_c0,lane_time_us,120.103
 cpm_rx_c0,max_delays_ns,35.2
 cpm_rx_c0,period_ns,7.2
 cpm_rx_c0,power_mw,110.871
