@@ -10,7 +10,8 @@ table keeps every fault that could be shown, the fix that the specification now 
 and the test or run that covers it. No requirement was eased.
 
 Rows B1 to B5 come from a reading of the plan of revision B0, made the same way before its
-layout.
+layout, and rows C1 to C4 from a reading of the plan of revision C0 and its locked limits,
+with the kit's timing models, before its layout.
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +228,46 @@ layout.
        schedule (specification, "Gate activity").
      - ``make b0_gate_check``, failing on a gate stuck open and a gate stuck closed
        (``make test_b0_gate_check``).
+   * - C1
+     - Revision C0. The energy bound did not follow the faster clock. 44,250 nJ is 150 mW over
+       the workload's 36,889 cycles at 8.0 ns. The workload's dynamic energy does not depend
+       on the period, so at 7.2 ns the same bound allows 166.6 mW, and a netlist drawing
+       160 mW (42,494 nJ) would pass both goals.
+     - high
+     - The locked ``workload_energy_nj`` is at most 39,800 nJ, 150 mW over 36,889 cycles at
+       7.2 ns, rounded down.
+     - C0's sign-off figures ``power_mw`` and ``workload_energy_nj`` beside B0's, run r15.
+   * - C2
+     - Revision C0. B0's gate-activity check fails a correct C0 with one added stage. A
+       register stage on B0's worst path (lane control into the inner SISO, about -0.22 ns at
+       7.2 ns) makes each inner pass a cycle longer, so the inner gate stays open 16 cycles
+       more a burst, and B0's bounds fail it.
+     - high
+     - B0's check stays locked for B0, and C0's check is a copy of its own whose bounds
+       follow C0's turnaround (specification, "Gate activity of C0"). C0 fixed that path
+       with a copy of its select register instead, so no pass grew longer.
+     - ``make c0_gate_check`` and ``make test_c0_gate_check``, and the workload's lane
+       cycles (16,681), runs r14 and r15.
+   * - C3
+     - Revision C0. The read budget took the fast corner's flop setup. The scan capture flop
+       needs 0.30 to 0.34 ns at the slow corner, so a 512-word read is 0.18 ns short at a
+       6.50 ns clock-to-output and 0.42 ns short at 6.73 ns with equal clock arrival, and a
+       0.3 ns schedule leaves -0.15 ns in the worst case.
+     - low
+     - A schedule of 0.40 to 0.75 ns, with the macro clock slew under 0.2 ns and the read
+       load under 10 fF, so that the clock-to-output stays at or below 6.50 ns
+       (specification, "Clock schedule of the 512-word SRAMs").
+     - The timing table at 7.2 ns, C0's sign-off slack (the reads at +0.18 ns), and the
+       clock check's macro arrivals with its failing case (``make c0_layout_checks``).
+   * - C4
+     - Revision C0. Claimed: the power goal would be measured at B0's 8.0 ns, since C0's bench
+       is B0's with an ID patch. Checked and not a fault: sign-off appends the first clock's
+       period, 7.2 ns, to every bench run, and the bench takes its period, phase sweeps and
+       reset timing from it.
+     - none
+     - No change.
+     - The workload run's log line (``test workload, seed 1, clk period 7.200 ns``) in run
+       record r15.
 
 The reading also went through the following without finding a fault: the four
 sequential passes never put two accesses on one memory port in a cycle and never read an
@@ -242,3 +283,11 @@ four steps that reaches 92), the 10-bit branch totals of the extrinsic output (w
 and the alpha normalisation, raw index 0 as a real step of every burst, the direction in
 stage 3 while ``start`` is high, passes back to back, bursts of one iteration, the start
 parity, hold of the added gate, and the reset values of ``start`` and ``stage_backward``.
+
+For C0 the reading also went through the following without finding a fault: the sample
+interface at 1.75 ns inside the block, the decoded output at 3.35 ns and the register port,
+the lane-time bound (17,361 cycles), the scaling of power to 7.2 ns, the die area against the
+frozen outline, the macros' input setup and hold with an early clock, the capture flops'
+hold at the fast corner, the 256x64 read, the gating checks with the gates at their branch
+points, scan shift at 40 ns, reset recovery and the synchronizers at 7.2 ns, and the cost
+of a stage for the shortest and longest bursts.

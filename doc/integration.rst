@@ -450,13 +450,105 @@ spare_decision_lane2    2,833, 706         lane 2 decision register gate
 Each anchored group lies within 9 um of the centroid of the flops it serves. Unlike A0, B0
 has no tie-low cells reserved in its recursions, since its start offsets are built in.
 
+Revision C0
+-----------
+
+C0 is a full-layer speed grade that replaces B0 in the chip. Its die, signal pins (layer,
+size and place of each) and their order, supply pins and port list are A0's, and sign-off's
+frozen check holds it to A0's final layout at the pins, pin order, outline and ports (run
+record r15), so nothing changes at the pins. Its function is B0's. What changes for the
+chip:
+
+- ``clk`` runs at 7.2 ns (139 MHz) instead of 8.0 ns. ``reg_clk`` stays at 20 ns, both
+  clocks stay at 40 ns in shift mode, and the port budgets stay as they were in
+  nanoseconds (5.2 ns on the sample interface, 3.6 ns on the decoded output, 8 ns on the
+  register port), so the front end's and the deframer's buses keep their timing.
+- The ID register reads 0x43504D23, whose revision field (bits 7:4) is 2. Each revision bit
+  comes from a tie cell of its own (``u_cfg.u_revision_tie_0`` to ``_3``), so a metal-only
+  respin of C0 can change the field by moving a bit's one load to the other tie.
+- The clock insertion delay and the power, below.
+
+Power and supply of C0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The workload draws more power at 7.2 ns because it runs in less time. Its energy is about
+B0's, since the dynamic energy of a burst does not depend on the period.
+
+=================================  ================  ================
+figure, typical corner, workload   B0 (run r13)      C0 (run r15)
+=================================  ================  ================
+``clk`` period                     8.0 ns            7.2 ns
+power                              103.1 mW          110.9 mW
+energy of the workload run         30,437 nJ         29,451 nJ
+current per rail at 1.2 V          86 mA             92 mA
+static drop, VDD                   0.093% (1.11 mV)  0.148% (1.78 mV)
+static drop, VSS                   0.075% (0.90 mV)  0.080% (0.96 mV)
+=================================  ================  ================
+
+The currents are the power over the 1.2 V supply, and the drops come from sign-off's static
+analysis in C0's release run, with the supplies fed over the TopMetal1 pins as before.
+
+Clock insertion delay of C0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C0's tree reaches its registers later than B0's at every corner, so the chip's tree must
+reach C0's ``clk`` pin earlier by the difference. The nine 512-word SRAMs are clocked about
+0.4 to 0.6 ns before their capture flops on purpose (specification, "Clock schedule of the
+512-word SRAMs"), which a chip that times the block by its Liberty models needs no action for.
+
+=======  ======  ===============  ===============
+clock    corner  B0 (ns)          C0 (ns)
+=======  ======  ===============  ===============
+clk      slow    2.354            2.414
+clk      typ     1.513            1.568
+clk      fast    1.031            1.089
+reg_clk  slow    0.334            0.336
+reg_clk  typ     0.212            0.216
+reg_clk  fast    0.143            0.149
+=======  ======  ===============  ===============
+
+The figures are the means that C0's SDC views give in their headers (``make views_c0``). Its
+port registers are at most 65 ps (slow) and 64 ps (fast) from the mean of ``clk`` and 4 ps
+from that of ``reg_clk`` (``make c0_layout_checks``), against the limit of 300 ps. C0's
+Liberty views hold the new delays in every arc: ``clk`` to ``smp_ready`` is 3.13 ns at the
+slow corner with the sharpest clock edge and the smallest load, against 3.20 ns for B0.
+
+Spare cells of C0
+~~~~~~~~~~~~~~~~~
+
+C0 has 4,257 spare cells in 129 groups, 2.36% of its cell area (``make c0_layout_checks``).
+As in B0, each lane has a group at its inner recursion, one at its outer recursion and one at
+its decision register, each with its two spare scan flops on the clock gate of the unit
+beside it. The 120 groups of the grid now put their flops on the gate of the lane whose flops
+are nearest (lane, filter, record, inner, outer or decision gate), so a spare flop of the grid
+runs only while its unit does.
+
+======================  =================  ===============================  ==========
+group                   centre x, y (um)   spare flops on                   reach (um)
+======================  =================  ===============================  ==========
+spare_acs_lane0         1,757, 1,706       lane 0 inner SISO gate           5.9
+spare_acs_outer_lane0   2,497, 1,671       lane 0 outer SISO gate           5.0
+spare_decision_lane0    2,830, 728         lane 0 decision register gate    6.3
+spare_acs_lane1         2,561, 1,235       lane 1 inner SISO gate           36.2
+spare_acs_outer_lane1   2,034, 1,076       lane 1 outer SISO gate           8.3
+spare_decision_lane1    2,828, 1,055       lane 1 decision register gate    6.3
+spare_acs_lane2         2,026, 430         lane 2 inner SISO gate           4.3
+spare_acs_outer_lane2   2,557, 228         lane 2 outer SISO gate           10.6
+spare_decision_lane2    2,593, 771         lane 2 decision register gate    5.1
+======================  =================  ===============================  ==========
+
+The reach is the distance from the group to the centroid of the flops it serves, within the
+specification's 60 um. Lane 1's inner group stands 36 um off, where the rows by its
+recursion were full.
+
 Hand-off views
 --------------
 
 ``make views`` writes A0's views to ``build/views`` from the layout in ``build/flow``,
 ``make views_a1`` writes A1's to ``build/views_a1``, ``make views_a2`` A2's to
-``build/views_a2`` and ``make views_b0`` B0's to ``build/views_b0``. The views are written from a layout as it stands, so the layout must
-be built first (``make gds``, ``make a1 a1_gds``, ``make a2 a2_gds``, ``make b0_gds``). Each folder has
+``build/views_a2``, ``make views_b0`` B0's to ``build/views_b0`` and ``make views_c0`` C0's to
+``build/views_c0``. The views are written from a layout as it stands, so the layout must
+be built first (``make gds``, ``make a1 a1_gds``, ``make a2 a2_gds``, ``make b0_gds``, ``make c0_gds``). Each folder has
 the same files.
 
 .. list-table::
@@ -504,7 +596,8 @@ fast    ``gen_lane[1].u_lane.u_lane_ctrl.buffer_cfg[1][136]``        ``u_reg_por
 A1 and A2 have other ``clk`` registers, since their new wires move the arrivals by a few
 picoseconds. Each revision's views must therefore be used with its own netlist and SPEF.
 
-``make check_views`` (and ``check_views_a1``, ``check_views_a2``, ``check_views_b0``) checks a revision's
+``make check_views`` (and ``check_views_a1``, ``check_views_a2``, ``check_views_b0``,
+``check_views_c0``) checks a revision's
 views against its layout:
 
 - Every SDC view is read without the helper on the routed netlist and its corner's SPEF,
@@ -525,7 +618,9 @@ On the release layouts the SDC views agree with the constraints to 0.000 ps, and
 models agree with flat timing within 3.8 ps (typical), 3.0 ps (slow) and 1.4 ps (fast), in
 all three revisions (run record r12). B0's SDC views agree to 0.000 ps as well, and its
 models agree with flat timing within 2.7 ps (slow), 1.9 ps (typical) and 1.3 ps (fast), run
-record r13. ``make test_check_views`` shows that the check fails
+record r13. C0's SDC views, written from ``constraints/c0/func.sdc`` and
+``constraints/shift.sdc``, agree to 0.000 ps, and its models within 7.1 ps (slow), 2.1 ps
+(typical) and 1.3 ps (fast), run record r15. ``make test_check_views`` shows that the check fails
 on A0's SDC views read on A1's layout, on views that still source the helper, on a fast
 model written with the slow corner loaded as well (up to 2.6 ns off), on a LEF and GDS
 with one pin moved to Metal4 and a TopMetal2 shape, and on a missing views folder.

@@ -168,7 +168,9 @@ samples ``reg_req`` low (60 or 80 ns later).
 Both bounds hold whatever the phase between ``clk`` at 8 ns and ``reg_clk`` at 20 ns.
 The core's part ends more than 0.8 and at most 1.2 ``reg_clk`` periods after the shell's
 edge, so the shell's synchronizer first samples it at the first or the second edge after
-that one.
+that one. In C0, with ``clk`` at 7.2 ns, the core's part ends more than 14.4 ns and at
+most 21.6 ns (0.72 to 1.08 ``reg_clk`` periods) after the shell's edge, so the same edges
+and the same 60 or 80 ns hold.
 
 The shell holds the address, direction and write data in flops that have no functional
 reset and load only while the handshake is idle. The core holds the read data in flops
@@ -185,7 +187,7 @@ read-only registers are ignored. The staging registers take effect together on a
 addr     name          type  contents (reset value)
 =======  ============  ====  ==========================================================
 0x00     ID            RO    31:8 0x43504D ('CPM'), 7:4 revision, 3:0 LANES; 0x43504D03 in
-                             A0, A1 and A2, 0x43504D13 in B0
+                             A0, A1 and A2, 0x43504D13 in B0, 0x43504D23 in C0
 0x01     CONTROL       RW    3:0 iterations (8), 4 start parity (0), 11:8 observation
                              shift (8); staging
 0x02     PERMUTATION   RW    8:0 f1 (31), 24:16 f2 (64); staging
@@ -206,8 +208,10 @@ addr     name          type  contents (reset value)
 0x14-17  TAPS_ACT      RO    active copies of TAPS0_LO to TAPS1_HI
 =======  ============  ====  ==========================================================
 
-The revision field is 0 in A0, A1 and A2 and 1 in B0. In B0 each of its bits comes from a
-tie cell of its own, so that a metal-only respin of B0 can give it another value.
+The revision field is 0 in A0, A1 and A2, 1 in B0 and 2 in C0. In B0 and C0 each of its bits
+comes from a tie cell of its own, so that a metal-only respin can give it another value. C0
+runs ``clk`` at 7.2 ns, and every interface of this description keeps its protocol and its
+port budgets in nanoseconds.
 
 Forced bits. A write of 0 to the iteration count stores 1. Bit 0 of ``f1`` always reads 1
 and bit 16 (bit 0 of ``f2``) always reads 0, so every stored setting is a permutation. A

@@ -1436,3 +1436,302 @@ The macro rows stand where A0's do, with 30 um gaps, so that B0's supply pins ma
 At B0's first global route lane 2's observation gap carried one wire more than its tracks,
 and 40 um gaps cleared it. With the first two changes above the route also ends without
 overflow at 30 um, so the gaps went back to A0's.
+
+Revision C0
+-----------
+
+C0 is a full-layer speed grade that replaces B0 in the chip. It keeps B0's pins, outline,
+port list, fifteen macros, function and power budget, and it runs ``clk`` at 7.2 ns
+(139 MHz) instead of 8.0 ns. At B0's 16,681 cycles a lane takes a 512-symbol burst through
+eight iterations in 120.1 us instead of 133.4 us. ``reg_clk`` stays at 20 ns, both clocks
+stay at 40 ns in shift mode, and the uncertainties and port budgets stay as they were in
+nanoseconds, because the budgets are the delays of the buses outside the block.
+
+C0's RTL in ``c0/rtl`` is a full copy of B0's RTL. It differs in two places: the ID
+register's revision field, and a copy of lane control's ``decode_buffer`` register
+(``obs_select``) that steers the observation buffers' read data into the inner SISO (see
+"Timing at 7.2 ns"). ``c0/c0.mk`` builds C0 with the project's flow, the settings in
+``c0/settings.tcl``, the constraints in ``constraints/c0`` and A0's pins, and
+``signoff/cpm_rx_c0.toml`` signs it off against A0's pins, pin order, outline and ports.
+
+======  ==========  ================  =========  ===============================================
+bits    field       A0, A1, A2        B0         C0
+======  ==========  ================  =========  ===============================================
+31:8    ``'CPM'``   ``0x43504D``      same       same
+7:4     revision    0                 1          2, from the tie cells ``u_cfg.u_revision_tie_1``
+                                                 (high) and ``_0``, ``_2``, ``_3`` (low)
+3:0     lanes       3                 3          3
+31:0    ID          ``0x43504D03``    ``...13``  ``0x43504D23``
+======  ==========  ================  =========  ===============================================
+
+No register stage was added, so the turnaround ``P`` of every pass, the decode schedule of
+"Decode schedule" and every figure that follows from them are B0's. The workload's lane
+cycles stay 16,681, and the lane time is 16,681 x 7.2 ns = 120.1 us against the limit of
+125 us (17,361 cycles).
+
+Timing at 7.2 ns
+~~~~~~~~~~~~~~~~
+
+``make c0_timing_table`` times B0's routed layout as sign-off times C0: a copy of C0's
+sign-off configuration pointed at B0's files runs ``signoff run --only slack`` with an
+output folder of its own, and ``scripts/timing_classes.tcl`` groups the endpoints by class
+of path in the flow's timer, setup at the slow corner and hold at the fast corner, in the
+functional mode and in shift mode (about 8 minutes). Sign-off read B0 at 7.2 ns as
+-0.216 ns of setup on 276 of 35,309 endpoints, -21.11 ns in all, and +0.108 ns of hold.
+The flow's timer found the same 276 endpoints:
+
+======================  =====  ========  =========  ==============================================
+class                   ends   WNS (ns)  TNS (ns)   worst path
+======================  =====  ========  =========  ==============================================
+lane control into the   12     -0.218    -1.859     ``u_lane_ctrl.decode_buffer`` to
+inner SISO                                          ``u_inner.input_projection``, 19 cells. The
+                                                    select of the 64-bit observation word is
+                                                    driven by an ``a22oi_1`` into 140 fF (1.51 ns)
+                                                    and a ``nand2_1`` (1.10 ns), and the lane
+                                                    gate's flop is clocked 0.23 ns after the
+                                                    inner gate's.
+``llr_io`` reads        48     -0.203    -4.971     ``B_DOUT`` in 6.73 ns to its capture flop;
+                                                    the macro is clocked 0.16 ns after the flop
+``llr_oi`` reads        45     -0.182    -4.727     the same
+metric store reads      169    -0.136    -9.597     ``A_DOUT`` in 6.79 ns; the macro is clocked
+                                                    0.13 ns after the flop
+outer add-compare-      1      -0.027    -0.027     ``state_metric`` to ``state_metric``, 31 cells;
+select loop                                         an ``inv_1`` drives 114 fF (0.58 ns)
+branch metrics and      1      -0.006    -0.006     ``state_metric`` to the inner SISO's
+extrinsic trees                                     ``sum_register``, through three ``buf_1``
+                                                    fanout buffers
+observation buffer      0      \+        0          (1.2 ns to spare by the plan)
+reads, inner loop,
+token fan-out, SRAM
+inputs, gating checks,
+sample interface,
+decoded output,
+register shell
+======================  =====  ========  =========  ==============================================
+
+Hold at the fast corner fails nowhere, in either mode. Each class got the fix below, and
+C0's own layout (run r14) gave the figures in the last column, in the flow's timer at the
+slow corner.
+
+======================  ================================================  ==========  ==============
+class                   fix                                               expected    in C0 (ns)
+======================  ================================================  ==========  ==============
+lane control into the   ``obs_select``, a copy of ``decode_buffer`` that  +1.5 ns     more than +0.3
+inner SISO              lane control loads in the same cycle, placed at
+                        the inner SISO by its loads. No cycle is added.
+512-word SRAM reads     the clock schedule below, each macro clocked      +0.6 to     +0.182
+                        0.4 to 0.75 ns before its capture flops, with     0.8 ns      (``llr_oi``),
+                        the read load capped at 10 fF                                 +0.216, +0.261
+add-compare-select      synthesis, placement and repair at 7.2 ns from    small       more than +0.3
+loops, branch metrics   the first run, with each SISO's control held at
+                        its recursion
+======================  ================================================  ==========  ==============
+
+In C0 only the 512-word reads come within 0.3 ns (135 endpoints), and the least hold slack
+at the fast corner is +0.069 ns in both modes, from lane control into a scan input of the
+filter (``make c0_timing_classes TABLE_SLACK=0.3``).
+No class took a register stage, so no pass grew longer.
+
+Clock schedule of the 512-word SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each 512-word macro (the metric store and both LLR stores of every lane) is clocked early
+against the flops that capture its read data, so that the read has more than a cycle. At
+the slow corner a read's clock-to-output ``t`` grows with the clock pin's slew and the read
+data's load. The slow Liberty gives 6.50 ns for the 512x64 and 6.44 ns for the 512x16 at
+0.19 ns and 10 fF, and up to 6.73 ns at the ends of its tables. The layout therefore holds
+the clock pin's slew under 0.2 ns, and the layout constraints cap every read data net at
+10 fF with its capture flop at the pin (``constraints/c0/layout.sdc``).
+
+With the macro's clock ``L`` ahead of the mean of its capture flops, the read's setup slack
+at the slow corner is about ::
+
+    7.2 + L - 1.05 t - 0.34 - 0.25 - d
+
+for the capture flop's setup of 0.30 to 0.34 ns, the uncertainty of 0.25 ns and the 5%
+derates on the two branches below their common point, ``d``, about 0.1 ns for branches of
+1 ns. At ``t`` = 6.50 ns this is ``L - 0.32`` ns, so ``L`` must be at least 0.40 ns to
+leave 0.08 ns. The lead comes out of the macro's inputs. Address and data have 0.2 to
+0.9 ns of negative setup, and ``*_MEN`` and ``*_WEN`` need 0.30 to 0.85 ns, so at a lead of
+0.75 ns an enable from a flop in front of the macro still has 7.2 - 0.25 - 0.85 - 0.75 =
+5.35 ns. The window is therefore 0.40 to 0.75 ns at the slow corner. At the fast corner
+the tree's delays are about 0.45 of the slow ones, so the same schedule gives 0.15 to
+0.45 ns there, and the capture flops' hold, against a fast clock-to-output of 2.29 ns,
+keeps more than 1.5 ns.
+
+``flow/macro_schedule.tcl`` finds the clock pins of every macro of the two masters and asks
+the tree for an arrival 0.55 ns ahead of the clock's latency. The tree builds that as skew
+and removes the request, and the routed layout has leads of 0.41 to 0.61 ns. The lead
+raises the tree's mean insertion by about as much as it is asked for, because the macros
+hang behind the lane gate, which the root reaches no earlier than about 1.2 ns, and the
+flops are then balanced to the macros' arrival plus the lead. A request of 0.60 ns (run
+r14) raised the mean insertion by 0.15 ns and left the sample inputs, whose budget counts
+from the mean, with 0.03 ns, so the request stays at 0.55 ns. ``make check_clocks`` with C0's window
+(``C0_MACRO_SCHEDULE`` in ``c0/c0.mk``) measures each macro's read clock against the mean
+of its capture flops at both corners, with the clock slew and the read data load, and
+``make test_check_clock_schedule`` hangs every macro on the leaf net of one of its capture
+flops, which must fail for all nine. The read's own setup is judged by sign-off's timing.
+
+Gate activity of C0
+~~~~~~~~~~~~~~~~~~~
+
+C0's gates are B0's, and so are their enables and their open cycles (see "Gate activity").
+Each turnaround is the stage that raises ``pass_done`` plus two cycles, the SISO's
+``pass_done`` register and lane control's ``pending`` register:
+
+===============  ====================  ==========
+pass             stage of pass_done    turnaround
+===============  ====================  ==========
+inner forward    7                     9
+inner backward   10                    12
+outer forward    4                     6
+outer backward   8                     10
+===============  ====================  ==========
+
+A stage added to a pass would raise the stage of its ``pass_done`` by one, and the bounds
+below would follow from the new turnaround (``tests/pins/c0_gate_bounds.svh`` holds them as
+constants of the pipeline). ``make c0_gate_check`` binds the probes of C0's own check
+(``tests/pins/cpm_rx_c0_gates_tb.sv``) around C0's testbench and runs all twelve of the
+bench's runs at 7.2 ns, three at a time (about 40 s). It closes three gaps of B0's check:
+
+- The runs with a core reset after power-up (``reset_core``, ``reset_both``, ``a2``) and
+  ``reset_reg`` are covered. At the first cycle of a core reset every open window is closed
+  and judged as a cut burst, every gate but the settings and counter gates must be shut for
+  the length of the reset, and those two must be open.
+- The filter and record gates are held to each burst's bounds, not to a total of the run.
+  A burst's ``N`` comes from the filter's loaded report and its ``I`` from the
+  configuration that came with its first sample.
+- The settings and counter gates are exact in every cycle, from the core's register access
+  and the four counter pulses, and the snapshot gate is held to each first sample's way from
+  the port to its lane.
+
+============  ====================================================  ==========================
+gate          open cycles                                           bound
+============  ====================================================  ==========================
+lane          every cycle in which the lane holds a burst or        exact in each cycle
+              decisions, and the cycle before a first sample
+filter        each input cycle, then a tail of 14 cycles (15 for    exact for a burst without
+              an odd count), plus the previous burst's flush if it  input gaps, else a range
+              was still running                                     (gaps may or may not hold
+                                                                    work)
+record        the four events of a burst (three for a burst of one  exact per burst
+              sample)
+inner         ``I (2N + 21)``                                       exact per burst
+outer         ``1040 I``                                            exact per burst
+decision      ``I N``, plus ``512 - N`` if ``I > 1``                exact per burst
+snapshot      2 for a first sample that reaches its lane three      exact, else 3 to its
+              cycles after the port                                 journey less one
+settings      the cycle of a write, the cycle after a commit, and   exact in each cycle
+              every cycle of a core reset
+counter       every cycle with a count, and every cycle of a core   exact in each cycle
+              reset
+cut burst     up to the full bound of its kind, nothing after the   range
+              reset
+============  ====================================================  ==========================
+
+``make test_c0_gate_check`` applies five faults to copies of C0's RTL (``c0/faults``) and
+requires a message that names the gate: B0's two (lane 1's inner gate held open, which the
+bench alone passes, and lane 0's decision gate held shut), lane 2's decision gate open
+during a core reset, lane 0's filter gate open in the cycle of each burst complete, and the
+settings gate open in register reads. The last two are also caught by checks of B0's kind,
+so they show that the new per-burst and per-access checks fire, but not that only they can
+find such a fault. The check leaves out scan shift and the netlist, bounds a cut burst by
+its whole burst, and takes the lane, settings and counter events from interface signals, so
+a fault on those interfaces is left to the testbench.
+
+Floorplan and clock tree of C0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C0 keeps B0's floorplan (see "Floorplan of B0"), A0's pins and macro rows, and B0's routing
+settings, with two changes:
+
+- Each SISO control box is fitted to its registers at a fill of 0.6
+  (``siso_control_density``), a square of 111 um for the inner SISO's 117 registers and
+  118 um for the outer's 132, where B0's were 200 um squares filled to 19 to 21%. The
+  placer still keeps other cells out of a box, so each now holds about 5,000 um2 of free
+  area instead of 32,000 (``doc/c0_units.png``).
+- Each grid group of spare cells hangs its two flops on the gate of its lane whose flops are
+  nearest (``spare_grid_gates``), lane, filter, record, inner, outer or decision gate, so
+  that no gate's tree spans the lane for its spares. In B0 the lane gate reached spare flops
+  from 0.08 to 2.88 mm across the die.
+
+The clock tree is built by the layout tool as in B0, with the SRAM schedule above. Its
+figures beside B0's, both from the routed layouts (run r14 for C0, run r13 for B0):
+
+==========================  =========  =========
+item                        B0         C0
+==========================  =========  =========
+clock gates                 21         21
+tree buffers and inverters  3,023      3,155
+clock wire (mm)             398        382
+``clk`` mean insertion,     2.354      2.414
+slow corner (ns)
+``clk`` spread of the       0.29       0.69, from the early
+registers, slow (ns)                   macros at 1.88 ns
+==========================  =========  =========
+
+The mean insertion misses the aim of A2's 2.03 ns. The root reaches the lane gates at
+about 1.2 ns, each gate cell (``sg13g2_slgcp_1``, the kit's only clock gate with a test
+enable) adds 0.29 ns, the largest unit trees (2,100 flops behind an inner gate) take 0.9 ns
+below it, and the tree balances the flops to the 512-word macros' arrival behind the lane
+gate plus their lead.
+
+Mutants of C0
+~~~~~~~~~~~~~
+
+Sign-off's mutant check on C0's RTL, run before the layout, catches 28 of 30 mutants and 20
+of 20 of the control logic. The two survivors are B0's (see "Mutants"), and each now has a
+check of its own (``make c0_survivor_checks``):
+
+- The inner SISO's ``stage_valid[7]`` stuck at 1 in ``pass_done`` is proved equal to C0's
+  inner SISO by the equivalence checker, module by module, under the lane's token rule that
+  ``tok_last`` comes only with ``tok_valid`` (``make c0_pass_done_proof``, about 25 s). A
+  wrapper (``tests/survivors/inner_siso_tokens.sv``) applies the rule. Without it the
+  checker finds a difference, after a cycle with ``tok_last`` high and ``tok_valid`` low,
+  which lane control never gives. The rule itself is watched at every inner clock edge of
+  all thirteen runs of the SRAM access check below, and was never broken (251,792 edges),
+  but it is not proved at the lane level, where the proof gave no answer in 23 minutes.
+  ``make test_c0_pass_done_proof`` runs the same job on a copy with ``stage_last[7]`` stuck
+  at 1, which must end in a difference at ``pass_done``.
+- The outer SISO's ``stage_valid`` left out of its reset is caught at the SRAM pins
+  (``make c0_write_check``, ``tests/pins/cpm_rx_c0_writes_tb.sv``). Every enable at a
+  lane's seven macros must match a real token issued since the last core reset, in the
+  cycle its pipeline gives, and each pass is counted against the schedule: an inner forward
+  pass reads each observation word once and writes ``N`` metric words, an inner backward
+  pass reads ``N`` metric words and writes ``N`` inner-to-outer LLRs, and the outer passes
+  do the same in their stores, with ``N`` real steps among their 512 raw ones. The a-priori
+  reads of the inner SISO are ``N`` a pass from the second iteration on, and none in the
+  first. ``make test_c0_write_check`` builds the survivor itself, which fails the
+  ``reset_core`` run with a metric store write that no real token asks for, while the
+  testbench alone passes it. The check runs on the RTL in ``reset_core``, ``reset_both`` and
+  ``workload``, and counts passes cut short by a reset only cycle by cycle.
+
+Power of C0
+~~~~~~~~~~~
+
+Sign-off holds C0 to at most 150 mW and 39,800 nJ on the sustained workload at the typical
+corner, run at 7.2 ns (36,889 cycles, 265.6 us). The energy bound is 150 mW over that run,
+because the workload's dynamic energy does not depend on the period and B0's bound would
+allow 166.6 mW here. ``python3 scripts/power_table.py`` on B0's and C0's sign-off power runs
+(``--after``) gives, in mW:
+
+====================  ======  ======  ======
+unit or class         B0      C0      change
+====================  ======  ======  ======
+inner SISO            41.06   44.62   +3.56
+outer SISO            16.53   18.16   +1.63
+metric store          21.31   23.53   +2.22
+filter                2.96    3.28    +0.33
+decision register     4.42    4.86    +0.44
+spare cells           3.13    0.69    -2.44
+other units           13.73   15.73   +2.00
+flop clock pins       29.97   32.39   +2.42
+clock tree            15.34   14.73   -0.61
+SRAM macros           23.64   26.26   +2.62
+total (sign-off)      103.14  110.87  +7.73
+====================  ======  ======  ======
+
+The same work in 10% less time raises the power by about 11%, and C0 comes to 7.5% more
+than B0, because its clock tree draws less. The tree's leaf buffers fall from 9.46 to
+7.08 mW, and the spare flops of the grid, which B0 clocked on the lane gate for 93% of the
+run, now run only with their units.

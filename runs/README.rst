@@ -135,6 +135,33 @@ diagnosis and what followed.
      - 0
      - 0 (DRC and LVS pass)
      - 2.214 mm2 of cells, 103.1 mW on the workload
+   * - :doc:`r14_c0_timing`
+     - 76ee253 (B0 at 7.2 ns)
+     - B0's routed layout timed at C0's 7.2 ns, sign-off ``slack``
+     - -0.216
+     - -21.11
+     - +0.108 (fast)
+     - n/a
+     - n/a
+     - 276 of 35,309 endpoints fail, six classes
+   * - :doc:`r14_c0_timing`
+     - f52220a (C0 run 3; runs 1, 2 and 4 were its working tree)
+     - C0 at 7.2 ns through GDS, four layouts; run 3 kept
+     - +0.182 (run 3)
+     - 0
+     - +0.068 (fast, both modes)
+     - 0
+     - 0 router markers
+     - 2.225 mm2 of cells, 110.9 mW on the workload
+   * - :doc:`r15_release_3_0`
+     - 37ffe55 (C0)
+     - C0 release sign-off from a clean checkout, SIGNOFF PASS
+     - +0.182
+     - 0
+     - +0.068 (fast, both modes)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 2.225 mm2 of cells, 110.9 mW on the workload
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each revision,
 written by ``signoff run ... --record``. ``spare_cells.csv`` holds the spare cells of each
