@@ -118,3 +118,17 @@ equivalence_routed_c0: c0_gds
 	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e 's|@THREADS@|$(C0_THREADS)|' -e '/^hints:/d' \
 	  tools/eqcheck.yaml.in > $(C0_EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(C0_EQUIVALENCE_DIR)) && eqcheck --config job.yaml
+
+# Equivalence of D0's routed netlist with D0's RTL, as for A0
+D0_EQUIVALENCE_DIR = $(D0_DIR)/equivalence
+
+.PHONY: equivalence_routed_d0
+equivalence_routed_d0: d0_gds
+	rm -rf $(D0_EQUIVALENCE_DIR)
+	mkdir -p $(D0_EQUIVALENCE_DIR)/inputs
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --threads $(D0_THREADS) --remove-port scan_out \
+	  -o $(D0_EQUIVALENCE_DIR)/inputs/ref.v $(D0_RTL_FILES) > $(D0_EQUIVALENCE_DIR)/ref.log 2>&1
+	python3 scripts/strip_ports.py --port scan_out $(D0_DIR)/flow/final.v > $(D0_EQUIVALENCE_DIR)/inputs/net.v
+	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e 's|@THREADS@|$(D0_THREADS)|' -e '/^hints:/d' \
+	  tools/eqcheck.yaml.in > $(D0_EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(D0_EQUIVALENCE_DIR)) && eqcheck --config job.yaml
