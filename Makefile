@@ -54,6 +54,10 @@ export FLOW_SETTINGS
 PIN_REFERENCE_DEF ?=
 export PIN_REFERENCE_DEF
 
+# Layout whose pin edges and order along each edge a revision in its own outline keeps, where one is named
+PIN_ORDER_DEF ?=
+export PIN_ORDER_DEF
+
 .PHONY: all synth floorplan place cts route eco gds views check_spares test_check_spares check_clocks test_check_clocks test_check_clock_schedule signoff_timing signoff check_floorplan test_check_floorplan early equivalence clean FORCE
 all: place
 
@@ -78,7 +82,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # Floorplan: outline, macros, pins, scan flops, power grid
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(MACRO_SLOW_LIBS)
-FLOORPLAN_INPUTS := $(FLOW_SETTINGS) $(PIN_REFERENCE_DEF) flow/pins_from_def.tcl flow/floorplan.tcl flow/settings/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := $(FLOW_SETTINGS) $(PIN_REFERENCE_DEF) $(PIN_ORDER_DEF) $(if $(PIN_ORDER_DEF),flow/pins_in_order.tcl) flow/pins_from_def.tcl flow/floorplan.tcl flow/settings/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl \
                     flow/libraries.tcl $(FUNC_SDC) $(KIT_VIEWS) $(SYNTH_DIR)/$(DESIGN).v
 $(FLOW_DIR)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(call input_hash,$(PNR_VERSION))
@@ -306,15 +310,31 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Continuous integration: function, the flow through routing, the project's own checks, constraints and equivalence
-# A0 with its respins, and the function and layout of B0 and of C0, run side by side as make runs of their own, each with its log, once
-# A0's floorplan, whose pins B0 and C0 copy, and the kit views that they share are in place.
-check_a: model_test reset_xcheck test_reset_xcheck pin_checks test_pin_checks function gds check_floorplan test_check_floorplan \
-         check_spares test_check_spares check_clocks test_check_clocks scan_shift test_scan_shift early signoff_timing \
-         equivalence equivalence_routed check_a1 check_a2
-	@echo "check_a: all steps passed"
+# A0 in two parts (function, and the layout with its respins), D0's function and layout, and the lock, design and bench
+# of B0 and C0 run side by side as make runs of their own, each with its log, once A0's floorplan, whose pins the other
+# revisions copy or follow, and the kit views that they share are in place. The layouts of B0 and C0, with their
+# coverage and mutants, are rebuilt by the release target released_revisions.
+check_a_function: model_test reset_xcheck test_reset_xcheck pin_checks test_pin_checks function
+	@echo "check_a_function: all steps passed"
 
-CHECK_PARTS := check_a check_b0_function check_b0_layout check_c0_function check_c0_layout
-.PHONY: check_a kit_views check_parts
+check_a_layout: gds check_floorplan test_check_floorplan check_spares test_check_spares check_clocks test_check_clocks \
+                scan_shift test_scan_shift early signoff_timing equivalence equivalence_routed check_a1 check_a2
+	@echo "check_a_layout: all steps passed"
+
+check_a: check_a_function check_a_layout
+
+check_released: b0_tb c0_tb
+	signoff run signoff/cpm_rx_b0.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/released_b0
+	signoff run signoff/cpm_rx_c0.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/released_c0
+	@echo "check_released: all steps passed"
+
+# Every release rebuilds B0 and C0 with all their CI parts, from the same commit.
+released_revisions: check_b0 check_c0
+	@sha256sum $(B0_DIR)/flow/final.def $(C0_DIR)/flow/final.def
+	@echo "released_revisions: all steps passed"
+
+CHECK_PARTS := check_a_function check_a_layout check_d0_function check_d0_layout check_released
+.PHONY: check_a check_a_function check_a_layout check_released released_revisions kit_views check_parts
 kit_views: $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS)
 
 check: kit_views $(FLOW_DIR)/2_floorplan.def
@@ -352,3 +372,8 @@ include c0/c0.mk
 include c0/bench.mk
 include tools/c0_gates.mk
 include tools/c0_survivors.mk
+include d0/d0.mk
+include d0/bench.mk
+include tools/d0_gates.mk
+include tools/d0_survivors.mk
+include d0/function.mk

@@ -1,7 +1,8 @@
 # Hand-off views of each layout revision and their checks, included by the Makefile
 
 # The views are written from a layout as it stands in the build folder. make does not rebuild the layout here, so a
-# views target never starts the flow or an ECO: build the revision first (make gds, make a1 a1_gds, make b0_gds, make c0_gds).
+# views target never starts the flow or an ECO: build the revision first (make gds, make a1 a1_gds, make b0_gds, make c0_gds,
+# make d0_gds).
 TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MACRO_TYP_LIBS := $(foreach macro,$(MACROS),$(BUILD)/kit/$(macro)_typ_1p20V_25C.lib)
 VIEW_CORNERS := slow typ fast
@@ -27,7 +28,7 @@ CHECK_VIEWS_LAYOUT = $(PYTHON_EXE) scripts/check_views_layout.py --layer-propert
 define check_views_run
 	@mkdir -p $(3)
 	@start=$$$$(date +%s); \
-	  $(CHECK_VIEWS_LAYOUT) --views $(1) > $(3)/layout.log 2>&1 & layout=$$$$!; \
+	  $(CHECK_VIEWS_LAYOUT) --views $(1) $(VIEWS_PIN_SECTION_$(notdir $(1))) > $(3)/layout.log 2>&1 & layout=$$$$!; \
 	  $(CHECK_VIEWS_TIMING) --views $(1) --layout $(2) --work $(3) $(addprefix --constraints ,$(4)) > $(3)/timing.log 2>&1; \
 	  timing=$$$$?; \
 	  wait $$$$layout; layout=$$$$?; \
@@ -108,6 +109,11 @@ $(call revision_views,views_b0,$(B0_VIEWS_DIR),$(BUILD)/b0/flow/final)
 C0_VIEWS_DIR := $(BUILD)/views_c0
 $(call revision_views,views_c0,$(C0_VIEWS_DIR),$(BUILD)/c0/flow/final,func=constraints/c0/func.sdc)
 
+# D0 keeps C0's constraints, and its pins are in a section of the integration notes of their own.
+D0_VIEWS_DIR := $(BUILD)/views_d0
+VIEWS_PIN_SECTION_views_d0 := --revision "Revision D0"
+$(call revision_views,views_d0,$(D0_VIEWS_DIR),$(BUILD)/d0/flow/final,func=constraints/c0/func.sdc)
+
 # Failing cases, each against A0's views and layout
 # A0's SDC views read on A1's layout: the header names another DEF, and A1's tree gives clk another reference
 # register, so the port slacks differ too.
@@ -166,5 +172,6 @@ test_check_views:
 
 # Views of the four revisions and their checks, for a release; the layouts must be built first
 .PHONY: release_views
-release_views: views views_a1 views_a2 views_b0 views_c0 check_views check_views_a1 check_views_a2 check_views_b0 check_views_c0 \
+release_views: views views_a1 views_a2 views_b0 views_c0 views_d0 check_views check_views_a1 check_views_a2 check_views_b0 \
+               check_views_c0 check_views_d0 \
                test_check_views

@@ -6,23 +6,26 @@ B0_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("b
 B0_FLOW = $(MAKE) --no-print-directory THREADS=$(B0_THREADS) SYNTH_DIR=$(B0_DIR)/synth FLOW_DIR=$(B0_DIR)/flow \
           RTL_FILES="$(B0_RTL_FILES)" FLOW_SETTINGS=b0/settings.tcl PIN_REFERENCE_DEF=$(FLOW_DIR)/2_floorplan.def
 
-# B0's pins are A0's, copied from A0's floorplan, where they are placed once and for all.
+# B0's pins are A0's, copied from A0's floorplan, where they are placed once and for all. Where the caller has built
+# that floorplan first (A0_PINS_READY=1, as make check does), B0 takes it as it stands and leaves A0's stage hashes to
+# A0's own run beside it.
 $(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb
+B0_PIN_REFERENCE = $(if $(A0_PINS_READY),,$(FLOW_DIR)/2_floorplan.def)
 
 .PHONY: b0_synth b0_place b0_cts b0_route b0_gds
-b0_synth: $(FLOW_DIR)/2_floorplan.def
+b0_synth: $(B0_PIN_REFERENCE)
 	$(B0_FLOW) synth
 
-b0_place: $(FLOW_DIR)/2_floorplan.def
+b0_place: $(B0_PIN_REFERENCE)
 	$(B0_FLOW) place
 
-b0_cts: $(FLOW_DIR)/2_floorplan.def
+b0_cts: $(B0_PIN_REFERENCE)
 	$(B0_FLOW) cts
 
-b0_route: $(FLOW_DIR)/2_floorplan.def
+b0_route: $(B0_PIN_REFERENCE)
 	$(B0_FLOW) route
 
-b0_gds: $(FLOW_DIR)/2_floorplan.def
+b0_gds: $(B0_PIN_REFERENCE)
 	$(B0_FLOW) gds
 
 # A0's final DEF, which B0's pins, pin order, outline and ports must equal, copied once it changes

@@ -20,6 +20,10 @@ if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
   source flow/pins_from_def.tcl
   return
 }
+if {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
+  source flow/pins_in_order.tcl
+  return
+}
 
 # Samples and decoded words face the middle band, where the dispatcher and the output unit sit.
 set middle_low [expr {$core_margin_y + $core_height - 2 * $band_height}]

@@ -18,7 +18,8 @@ lane_units = [
     ("u_outer", "outer SISO", ["#1c6e33", "#3fae5a", "#98dba6"]),
     ("u_decision_reg", "decision register", ["#5f2d86", "#9a5fc7", "#d2b0ee"]),
 ]
-lane_count = 3
+# Lanes, from the SRAMs that the data names
+lane_count = 1 + max(int(found) for found in re.findall(r"^sram \S*gen_lane\\?\[(\d)", open(data_path).read(), re.M))
 units = []
 for lane in range(lane_count):
     for module, title, colours in lane_units:

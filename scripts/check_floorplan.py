@@ -8,6 +8,7 @@ import sys
 
 UTILIZATION_TARGET = 0.62
 UTILIZATION_TOLERANCE = 0.03
+DERIVED_TOLERANCE = 0.002
 TOP_SIGNAL_LAYER = "Metal5"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PIN_LAYER = "TopMetal1"
@@ -162,6 +163,33 @@ def check_outline(check, design, cells, settings):
     check.expect(1.4 <= width / height <= 1.6, f"core {width} x {height} um is not about 3:2")
     die = design["die"]
     check.expect(die[2] - die[0] > die[3] - die[1], "the long side does not run west to east")
+
+
+def check_derived_outline(check, design, cells, settings):
+    """An outline derived from the netlist: 62% at the start with the spare share, in lane bands of whole rows."""
+    core_area = float(settings["core_width"]) * float(settings["core_height"])
+    cell_area = 0.0
+    macro_area = 0.0
+    heights = {}
+    for name, component in design["components"].items():
+        cell = cells.get(component["master"])
+        if cell is None or component["source"] == "TIMING" or name.startswith(settings["scan_enable_prefix"]):
+            continue
+        width, height = cell["size"]
+        if cell["class"] == "BLOCK":
+            macro_area += width * height
+        else:
+            cell_area += width * height
+            heights[height] = heights.get(height, 0) + 1
+    start = (cell_area * (1 + float(settings["spare_share"])) + macro_area) / core_area
+    print(f"derived outline: {cell_area:.0f} um2 of cells with {float(settings['spare_share']):.0%} spares and "
+          f"{macro_area:.0f} um2 of macros fill {start:.2%} of the core")
+    check.expect(abs(start - UTILIZATION_TARGET) <= DERIVED_TOLERANCE,
+                 f"the outline is not derived from the netlist: {start:.2%} at the start with spares, not "
+                 f"{UTILIZATION_TARGET:.0%} within {DERIVED_TOLERANCE:.1%}")
+    row_height = max(heights, key=heights.get)
+    rows = float(settings["core_height"]) / int(settings["lane_count"]) / row_height
+    check.expect(abs(rows - round(rows)) < 1e-3, f"a lane band is {rows:.2f} rows high, not a whole number")
 
 
 def macro_boxes(design, cells):
@@ -384,6 +412,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--derived-outline", action="store_true",
+                        help="on the floorplan's DEF: hold the outline to 62%% of the netlist with its spare share, "
+                             "in bands of whole rows")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -401,12 +432,15 @@ def main():
     settings["core_width"] = width
     settings["core_height"] = height
     settings["band_height"] = settings["core_height"] / int(settings["lane_count"])
-    check_outline(check, design, cells, settings)
-    boxes = macro_boxes(design, cells)
-    check_macros(check, design, cells, settings, boxes)
-    check_pins(check, design, settings, boxes)
-    check_layers(check, design, settings)
-    check_scan(check, design, cells, settings)
+    if arguments.derived_outline:
+        check_derived_outline(check, design, cells, settings)
+    else:
+        check_outline(check, design, cells, settings)
+        boxes = macro_boxes(design, cells)
+        check_macros(check, design, cells, settings, boxes)
+        check_pins(check, design, settings, boxes)
+        check_layers(check, design, settings)
+        check_scan(check, design, cells, settings)
 
     for failure in check.failures[:50]:
         print(f"FAIL {failure}")

@@ -85,9 +85,11 @@ def main():
                              "its spare flops on lane N's GATE (default: A0's groups)")
     parser.add_argument("--grid-gate", action="append",
                         help="gate of a lane that may clock the grid groups' spare flops (default: the lane gate)")
+    parser.add_argument("--lanes", type=int, default=LANES, help=f"lanes of the design (default: {LANES})")
     parser.add_argument("--revision-ties", action="store_true",
                         help="hold the ID's revision tie cells instead of A0's cells for the metal-only respin")
     args = parser.parse_args()
+    lanes = args.lanes
     anchors = [entry.split(":") for entry in (args.anchor or DEFAULT_ANCHORS)]
     kinds_pattern = "|".join(re.escape(kind) for kind, _, _ in anchors)
     group_pattern = re.compile(rf"^(spare_(?:(?:{kinds_pattern})_lane\d+|grid_\d+))_")
@@ -121,8 +123,8 @@ def main():
     # Groups: kinds, tied inputs, scan flops on a lane clock and in a chain
     grid_gates = set(args.grid_gate or [GRID_GATE])
     gate_names = {gate for _, _, gate in anchors} | grid_gates
-    lane_gates = {f"gen_lane[{lane}].u_lane.{gate}.u_gate": (lane, gate) for lane in range(LANES) for gate in gate_names}
-    group_gates = {f"spare_{kind}_lane{lane}": (lane, gate) for kind, _, gate in anchors for lane in range(LANES)}
+    lane_gates = {f"gen_lane[{lane}].u_lane.{gate}.u_gate": (lane, gate) for lane in range(lanes) for gate in gate_names}
+    group_gates = {f"spare_{kind}_lane{lane}": (lane, gate) for kind, _, gate in anchors for lane in range(lanes)}
     for group, members in sorted(groups.items()):
         flops = [name for name in members if SCAN_FLOP.match(components[name]["master"])]
         logic = [name for name in members if name not in flops and not components[name]["master"].startswith(TIE_CELLS)]
@@ -157,7 +159,7 @@ def main():
                          f"{name}/Q leads to no scan input")
 
     # Reach of the groups at each lane's add-compare-select and decision register
-    for lane in range(LANES):
+    for lane in range(lanes):
         prefix = f"gen_lane[{lane}].u_lane."
         anchor_flops = {
             kind: [name for name in components if name.startswith(prefix + flops)
@@ -193,7 +195,7 @@ def main():
         check.expect(loads >= 4, f"the revision ties drive {loads} loads, fewer than the field's 4 bits")
         lanes_with_respin_cells = []
     else:
-        lanes_with_respin_cells = range(LANES)
+        lanes_with_respin_cells = range(lanes)
 
     # Cells that the metal-only respin rewires
     for lane in lanes_with_respin_cells:

@@ -36,11 +36,20 @@ def expand(port):
     return [f"{found.group(1)}[{bit}]" for bit in bits]
 
 
-def read_pin_tables(path, failures):
-    """{port: (edge, layer)} from the pin tables, and the supply pins' layer and shape count."""
+def read_pin_tables(path, failures, revision=None):
+    """{port: (edge, layer)} from the pin tables, and the supply pins' layer and shape count, of the whole notes or
+    of one revision's section."""
     with open(path) as notes:
         text = notes.read()
-    section = re.search(r"^Pins\n-+\n(.*?)^\S[^\n]*\n-+\n", text, re.M | re.S)
+    underline = "-"
+    if revision:
+        part = re.search(rf"^{re.escape(revision)}\n-+\n(.*?)(?=^\S[^\n]*\n-+\n|\Z)", text, re.M | re.S)
+        if not part:
+            failures.append(f"{path} has no section '{revision}'")
+            return {}, None
+        text = part.group(1)
+        underline = "~"
+    section = re.search(rf"^Pins[^\n]*\n{underline}+\n(.*?)^\S[^\n]*\n{underline}+\n", text, re.M | re.S)
     if not section:
         failures.append(f"{path} has no section 'Pins'")
         return {}, None
@@ -225,6 +234,7 @@ def main():
     parser.add_argument("--views", required=True, help="views folder")
     parser.add_argument("--pins", required=True, help="integration notes with the pin tables")
     parser.add_argument("--layer-properties", required=True, help="the kit's .lyp, for GDS layer numbers")
+    parser.add_argument("--revision", help="section of the integration notes that holds the revision's own pin tables")
     args = parser.parse_args()
     start = time.time()
     failures = []
@@ -234,7 +244,7 @@ def main():
         if not os.path.isfile(path):
             failures.append(f"{path} does not exist")
     if not failures:
-        expected, supply = read_pin_tables(args.pins, failures)
+        expected, supply = read_pin_tables(args.pins, failures, args.revision)
         print(f"pin tables: {len(expected)} signal pins")
         size = check_lef(paths["lef"], expected, supply, failures)
         if size:

@@ -5,9 +5,14 @@ if {[info exists ::env(PNR_NAMES)]} {
   source $::env(PNR_NAMES)
 }
 read_db $::env(CHECK_ODB)
-set ::clock_tree_built 1
+
+# A placed database has no tree yet, so its clocks stay ideal.
+set ideal [expr {[info exists ::env(TIMING_IDEAL_CLOCKS)] && $::env(TIMING_IDEAL_CLOCKS)}]
+set ::clock_tree_built [expr {!$ideal}]
 read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CHECK_SPEF)]} {
   read_spef -corner slow $::env(CHECK_SPEF)_slow.spef

@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Registers of each lane unit that lie outside their own lane's band, in a placed DEF."""
+
+import argparse
+import collections
+import re
+
+
+def read_settings(paths):
+    settings = {}
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", action="append", required=True)
+    arguments = parser.parse_args()
+    settings = read_settings(arguments.settings)
+    lanes = int(settings["lane_count"])
+    core_bottom = float(settings["core_margin_y"])
+    core_height = float(settings["core_height"])
+    band = core_height / lanes
+
+    text = open(arguments.def_file).read()
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    units = collections.defaultdict(lambda: [0, 0, 0.0])
+    for match in re.finditer(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", components):
+        name = match.group(1).replace("\\", "")
+        lane_match = re.match(r"gen_lane\[(\d+)\]\.u_lane\.(\w+)", name)
+        if not lane_match:
+            continue
+        lane = int(lane_match.group(1))
+        y = int(match.group(4)) / dbu
+        top = core_bottom + core_height - lane * band
+        distance = max(0.0, y - top, top - band - y)
+        unit = units[(lane, lane_match.group(2))]
+        unit[0] += 1
+        if distance > 0.0:
+            unit[1] += 1
+            unit[2] = max(unit[2], distance)
+
+    print(f"{'lane':>4} {'unit':<20} {'cells':>6} {'outside':>8} {'farthest':>9}")
+    for (lane, unit), (count, outside, farthest) in sorted(units.items()):
+        print(f"{lane:>4} {unit:<20} {count:>6} {outside:>8} {farthest:>7.1f} um")
+    outside = sum(unit[1] for unit in units.values())
+    total = sum(unit[0] for unit in units.values())
+    print(f"lane bands: {outside} of {total} named lane cells lie outside their own band")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,3 @@
+# D0 built 5% wider than its outline derivation, for the outline check's failing case
+source d0/settings.tcl
+set core_width 2542.56
