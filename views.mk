@@ -170,8 +170,20 @@ test_check_views:
 	@echo "test_check_views: PASS, the other layout, the helper, the two-corner fast model, the moved pin, the TopMetal2 shape" \
 	  "and the missing views are caught"
 
-# Views of the four revisions and their checks, for a release; the layouts must be built first
+# Failing case of a revision's own pin section: C0's views read against D0's section of the integration notes
+# must fail on the supply pins, which have 48 shapes in C0 and 38 in D0.
+.PHONY: test_check_views_d0
+test_check_views_d0:
+	@mkdir -p $(VIEWS_TEST_DIR)
+	@if $(CHECK_VIEWS_LAYOUT) --views $(C0_VIEWS_DIR) $(VIEWS_PIN_SECTION_views_d0) > $(VIEWS_TEST_DIR)/c0_as_d0.log 2>&1; then \
+	  echo "test_check_views_d0: FAIL, C0's views passed D0's pin section"; exit 1; fi
+	@grep -E "^(FAIL|layout views:)" $(VIEWS_TEST_DIR)/c0_as_d0.log | head -4
+	@grep -q "^FAIL LEF supply pin VDD has 48 shapes on TopMetal1, not 38 on TopMetal1" $(VIEWS_TEST_DIR)/c0_as_d0.log \
+	  || { echo "test_check_views_d0: FAIL, the supply pins were not named"; exit 1; }
+	@echo "test_check_views_d0: PASS, C0's views fail D0's pin section"
+
+# Views of the revisions and their checks, for a release; the layouts must be built first
 .PHONY: release_views
 release_views: views views_a1 views_a2 views_b0 views_c0 views_d0 check_views check_views_a1 check_views_a2 check_views_b0 \
                check_views_c0 check_views_d0 \
-               test_check_views
+               test_check_views test_check_views_d0
