@@ -70,3 +70,18 @@ cpm_rx_c0,setup_slack_ns,0.182288
 cpm_rx_c0,synth_cells,114809
 cpm_rx_c0,timed_endpoints,74560
 cpm_rx_c0,wire_length_um,7.24947e+06
+cpm_rx_d0,bench_lane_cycles,16681
+cpm_rx_d0,cell_area_um2,1.5345e+06
+cpm_rx_d0,core_area_um2,3.91776e+06
+cpm_rx_d0,die_area_um2,4.01048e+06
+cpm_rx_d0,excepted_endpoints,4060
+cpm_rx_d0,exceptions,21
+cpm_rx_d0,hold_slack_ns,0.102833
+cpm_rx_d0,lane_time_us,120.103
+cpm_rx_d0,max_delays_ns,35.2
+cpm_rx_d0,period_ns,7.2
+cpm_rx_d0,power_mw,78.938
+cpm_rx_d0,setup_slack_ns,0.125927
+cpm_rx_d0,synth_cells,78193
+cpm_rx_d0,timed_endpoints,52148
+cpm_rx_d0,wire_length_um,4.6542e+06
