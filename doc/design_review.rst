@@ -11,7 +11,10 @@ and the test or run that covers it. No requirement was eased.
 
 Rows B1 to B5 come from a reading of the plan of revision B0, made the same way before its
 layout, and rows C1 to C4 from a reading of the plan of revision C0 and its locked limits,
-with the kit's timing models, before its layout.
+with the kit's timing models, before its layout. Rows D1 to D5 come from a reading of the
+plan of revision D0 and its locked limits, with C0's RTL, locked testbench, interface
+description and sign-off configuration, before its design work. Row D6 was found in that
+work, not by the reading.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +271,59 @@ with the kit's timing models, before its layout.
      - No change.
      - The workload run's log line (``test workload, seed 1, clk period 7.200 ns``) in run
        record r15.
+   * - D1
+     - Revision D0. Each lane's descriptor lane field is ``2'(LANE_ID)``, so with two lanes
+       ``dec_desc[15]`` is 0 in both. If synthesis ties the port low, sign-off's structure
+       check fails a correct D0, since C0's configuration allows no constant output.
+     - high
+     - The interface description states that bit 15 reads 0 in D0. Synthesis keeps the output
+       unit's register for the bit, which loads 0, so the port is driven by a register, and
+       sign-off fails an allowed constant output that matches nothing. D0's configuration
+       therefore lists none, and says why.
+     - Sign-off's ``structure`` check on D0's netlist (runs r16 and r17), and the interface
+       description's D0 rows.
+   * - D2
+     - Revision D0. C0's 39,800 nJ over D0's nominal run of 52,550 cycles (378.4 us) is
+       105 mW, and even at the lane-time limit 100 mW uses only 39,300 nJ, so a D0 that met
+       the power bound by decoding more slowly would pass.
+     - medium
+     - The locked ``workload_energy_nj`` is at most 37,800 nJ, 100 mW over the nominal run.
+     - D0's ``power_mw`` and ``workload_energy_nj`` beside C0's with the run's cycles (52,552)
+       and period, runs r16 and r17.
+   * - D3
+     - Revision D0. A die bound of 4,100,000 um2, locked from an estimate, left 1.3% of
+       headroom, so a correct D0 with 2.5% more cell area could not meet 62% and the bound.
+     - medium
+     - The bound is 4,160,000 um2, the cell area allowed 5% over the estimate. The outline
+       comes from the measured netlist.
+     - The derivation in the specification ("Floorplan of D0"), ``make d0_outline_check`` with
+       its failing case, and sign-off's ``die_area_um2`` (4,010,481 um2).
+   * - D4
+     - Revision D0. Sign-off lets the netlist hold 1.5 times ``cells``, so 160,000 admits
+       240,000 cells.
+     - low
+     - Kept: the figure is the specification's ceiling, twice the estimate. The die bound and
+       62% at the start hold the real size, which a three-lane netlist cannot meet.
+     - Sign-off's ``size`` (74,576 logic cells) and ``die_area_um2``.
+   * - D5
+     - Revision D0. The plan understated the macro rows. By the LEF widths they are 1,599 and
+       1,650 um, so strips of 400 um on both sides do not fit a core of about 2,435 um.
+     - low
+     - A west strip of 300 um, a stagger of 150 um and an east strip of 322 um.
+     - D0's floorplan (specification, "Floorplan of D0"), the floorplan check and
+       ``make d0_outline_check``.
+   * - D6
+     - Revision D0. The locked bench's ``stalls`` run with two lanes takes 192,810 cycles,
+       past its watchdog of 172,745, because each output stall ends with every lane handing
+       over the burst it holds and two lanes hold fewer. The reading had expected the run to
+       stay within its cap. The design is not at fault: in hand runs with the watchdog
+       lifted, the run passes for seeds 1 to 3.
+     - medium
+     - D0's bench patch makes the output stalls two thirds of C0's (1,333 to 8,000 cycles
+       instead of 2,000 to 12,000), the ratio of the lanes. The run then takes 118,938
+       cycles against a limit of 168,745. No check is changed or removed, and the progress
+       check, which counts the longest stall, becomes tighter.
+     - Sign-off's ``bench`` and ``gatesim`` on D0 (``stalls`` run), runs r16 and r17.
 
 The reading also went through the following without finding a fault: the four
 sequential passes never put two accesses on one memory port in a cycle and never read an
@@ -291,3 +347,10 @@ frozen outline, the macros' input setup and hold with an early clock, the captur
 hold at the fast corner, the 256x64 read, the gating checks with the gates at their branch
 points, scan shift at 40 ns, reset recovery and the synchronizers at 7.2 ns, and the cost
 of a stage for the shortest and longest bursts.
+
+For D0 the reading also went through the following without finding a fault: the dispatcher
+and order queue with two lanes (the order-full terms become unreachable, which coverage
+shows at ``d0/rtl/dispatcher.sv`` lines 400 to 403), the workload's lane cycles with three
+bursts a lane, the size and outline arithmetic, the power estimate against 100 mW, pin order
+and ports against A0 on a smaller die, the SRAM schedule and the port-register windows, the
+IR drop, timing at 7.2 ns, scan shift at 25 MHz and CI time.

@@ -541,15 +541,192 @@ The reach is the distance from the group to the centroid of the flops it serves,
 specification's 60 um. Lane 1's inner group stands 36 um off, where the rows by its
 recursion were full.
 
+Revision D0
+-----------
+
+D0 is a two-lane derivative of C0 for a payload with fewer return-link carriers. Its
+function in each lane, its decode schedule, its ``clk`` at 7.2 ns, its port list and its
+port budgets are C0's, and it has ten macros, five a lane. It decodes two bursts at a time,
+about 16,650 bursts of 512 symbols a second at eight iterations, against C0's 24,980. Its
+die is its own and about two thirds of C0's. Every signal pin is on A0's edge and in A0's
+order along that edge, so the chip's buses to the block keep their pattern, but the places
+change with the die. Sign-off's frozen check holds D0 to A0's final layout at the pin order
+and the ports (run record r17). What changes for the chip:
+
+- The die, the pin places and the supply pins, below.
+- Two lanes. The descriptor's lane field (``dec_desc[15:14]``) reads only 0 or 1, so
+  ``dec_desc[15]`` is always 0. STATUS has two lane-busy bits (1:0), and bit 2 reads 0.
+  The ID register reads 0x43504D32 (revision field 3, lane field 2). At most six bursts
+  are in the block between their first sample and their last word (interface description,
+  "Revision D0").
+- The clock insertion delay, the power and the spare groups, below.
+
+Outline and pins of D0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 2,444.64 by 1,640.52 um (4.01 mm2), with its origin at the lower left corner and
+the core inset by A0's margins, 11.52 um on the west and east and 11.34 um on the south and
+north. The layers are A0's: signals on Metal1 to Metal5, the power grid on Metal5 and
+TopMetal1, nothing on TopMetal2. Each pin is a shape 0.2 um wide that reaches 0.72 um into
+the die, on Metal3 on the west and east edges and on Metal2 on the south and north edges,
+as in A0. The steps between neighbouring pins are A0's. The sample and decoded-output pins
+are centred on the die's middle height, where the dispatcher and the output unit sit
+between the two lanes. The register pins keep A0's distance from the south-west corner. On
+the north edge the two wide gaps between the test pin groups are narrowed to 0.48 of A0's,
+so that the pins fit east of the observation buffers, with the last pin at A0's distance
+from the north-east corner.
+
+Pins of D0
+~~~~~~~~~~
+
+The tables were written by ``scripts/pin_table.py`` from D0's DEF, and give each pin's
+centre along its edge from the die's lower left corner.
+
+Samples, west edge (26 pins):
+
+==========  ======  ======  ================
+port        dir     layer   y (um)
+==========  ======  ======  ================
+rst_n       input   Metal3  507.78
+clk         input   Metal3  508.62
+smp_sob     input   Metal3  743.82
+smp_valid   input   Metal3  747.18
+smp_eob     input   Metal3  748.02
+smp_ready   output  Metal3  756.42
+smp_i[9:0]  input   Metal3  766.50 to 900.90
+smp_q[9:0]  input   Metal3  779.10 to 908.46
+==========  ======  ======  ================
+
+Decoded output, east edge (59 pins):
+
+==============  ======  ======  ================
+port            dir     layer   y (um)
+==============  ======  ======  ================
+dec_desc[23:0]  output  Metal3  780.78 to 832.86
+dec_data[31:0]  output  Metal3  793.38 to 864.78
+dec_valid       output  Metal3  799.26
+dec_ready       input   Metal3  801.78
+dec_last        output  Metal3  802.62
+==============  ======  ======  ================
+
+Register port, south edge (77 pins):
+
+===============  ======  ======  ================
+port             dir     layer   x (um)
+===============  ======  ======  ================
+reg_wdata[31:0]  input   Metal2  54.24 to 190.56
+reg_rdata[31:0]  output  Metal2  99.36 to 195.36
+reg_clk          input   Metal2  137.76
+reg_addr[7:0]    input   Metal2  142.56 to 156.00
+reg_we           input   Metal2  146.40
+reg_req          input   Metal2  167.52
+reg_rst_n        input   Metal2  170.40
+reg_ack          output  Metal2  173.28
+===============  ======  ======  ================
+
+Test, north edge (34 pins):
+
+================  ======  ======  ====================
+port              dir     layer   x (um)
+================  ======  ======  ====================
+scan_en           input   Metal2  1,920.96
+test_mode         input   Metal2  1,921.92
+scan_in[15,9:1]   input   Metal2  1,922.88 to 1,931.52
+scan_out[15:0]    output  Metal2  2,164.80 to 2,184.00
+scan_in[14:10,0]  input   Metal2  2,427.84 to 2,432.64
+================  ======  ======  ====================
+
+Supply of D0
+~~~~~~~~~~~~
+
+``VDD`` and ``VSS`` each have one pin of 38 TopMetal1 shapes, 2.2 um wide and running north
+to south, at C0's pitch of 75.6 um. Of these, 32 are straps over the full core height, the
+``VDD`` straps from x = 62.92 to 2,406.52 um and each ``VSS`` strap 37.8 um west of a
+``VDD`` strap. The other six of each net are shorter pieces at x = 881.54, 1,109.54,
+1,114.10 and 1,697.78 um (``VDD``) and 876.98, 1,109.54, 1,114.10 and 1,693.22 um (``VSS``).
+The chip's TopMetal2 straps should drop vias onto every full strap of both nets, as for
+A0.
+
+Power and supply of D0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The workload is the same six bursts, which two lanes take three at a time, so it runs 45%
+longer than C0's and draws less power.
+
+=================================  ================  ================
+figure, typical corner, workload   C0 (run r15)      D0 (run r17)
+=================================  ================  ================
+``clk`` period                     7.2 ns            7.2 ns
+workload run                       36,889 cycles     52,552 cycles
+power                              110.9 mW          78.9 mW
+energy of the workload run         29,451 nJ         29,868 nJ
+current per rail at 1.2 V          92 mA             66 mA
+static drop, VDD                   0.148% (1.78 mV)  0.082% (0.98 mV)
+static drop, VSS                   0.080% (0.96 mV)  0.089% (1.07 mV)
+=================================  ================  ================
+
+The currents are the power over the 1.2 V supply, and the drops come from sign-off's static
+analysis in D0's release run, with the supplies fed over the TopMetal1 pins. The block's
+share of the 3% a rail is 1% (see "Supply"), so D0 keeps a wide margin.
+
+Clock insertion delay of D0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+D0's tree is shorter than C0's, so the chip's tree must reach D0's ``clk`` pin later than
+C0's by the difference. The six 512-word SRAMs are clocked about 0.5 ns before their capture
+flops on purpose, as in C0.
+
+=======  ======  ===============  ===============
+clock    corner  C0 (ns)          D0 (ns)
+=======  ======  ===============  ===============
+clk      slow    2.414            1.945
+clk      typ     1.568            1.285
+clk      fast    1.089            0.909
+reg_clk  slow    0.336            0.358
+reg_clk  typ     0.216            0.229
+reg_clk  fast    0.149            0.156
+=======  ======  ===============  ===============
+
+The figures are the means that D0's SDC views give in their headers (``make views_d0``). Its
+port registers are at most 51 ps (slow) and 33 ps (fast) from the mean of ``clk`` and 7 ps
+from that of ``reg_clk`` (``make d0_layout_checks``), against the limit of 300 ps. In D0's
+Liberty views ``clk`` to ``smp_ready`` is 2.61 ns at the slow corner with the sharpest
+clock edge and the smallest load, against 3.13 ns for C0, because the ``smp_ready``
+register now stands 174 um from its pin instead of 654 um.
+
+Spare cells of D0
+~~~~~~~~~~~~~~~~~
+
+D0 has 3,069 spare cells in 93 groups, 2.46% of its cell area (``make d0_layout_checks``),
+with C0's groups: one at each lane's inner recursion, one at its outer recursion and one at
+its decision register, each with its two spare scan flops on the clock gate of the unit
+beside it, and a grid whose flops hang on the gate of the nearest lane unit.
+
+======================  =================  ===============================  ==========
+group                   centre x, y (um)   spare flops on                   reach (um)
+======================  =================  ===============================  ==========
+spare_acs_lane0         1,817, 1,268       lane 0 inner SISO gate           36.4
+spare_acs_outer_lane0   1,234, 1,198       lane 0 outer SISO gate           7.0
+spare_decision_lane0    2,318, 1,146       lane 0 decision register gate    7.0
+spare_acs_lane1         2,085, 501         lane 1 inner SISO gate           37.6
+spare_acs_outer_lane1   1,403, 398         lane 1 outer SISO gate           5.2
+spare_decision_lane1    2,282, 813         lane 1 decision register gate    4.4
+======================  =================  ===============================  ==========
+
+The reach is the distance from the group to the centroid of the flops it serves, within the
+specification's 60 um. Both inner groups stand 36 to 38 um off, where the rows by their
+recursions were full.
+
 Hand-off views
 --------------
 
 ``make views`` writes A0's views to ``build/views`` from the layout in ``build/flow``,
 ``make views_a1`` writes A1's to ``build/views_a1``, ``make views_a2`` A2's to
-``build/views_a2``, ``make views_b0`` B0's to ``build/views_b0`` and ``make views_c0`` C0's to
-``build/views_c0``. The views are written from a layout as it stands, so the layout must
-be built first (``make gds``, ``make a1 a1_gds``, ``make a2 a2_gds``, ``make b0_gds``, ``make c0_gds``). Each folder has
-the same files.
+``build/views_a2``, ``make views_b0`` B0's to ``build/views_b0``, ``make views_c0`` C0's to
+``build/views_c0`` and ``make views_d0`` D0's to ``build/views_d0``. The views are written
+from a layout as it stands, so the layout must be built first (``make gds``,
+``make a1 a1_gds``, ``make a2 a2_gds``, ``make b0_gds``, ``make c0_gds``, ``make d0_gds``).
+Each folder has the same files.
 
 .. list-table::
    :header-rows: 1
@@ -597,8 +774,7 @@ A1 and A2 have other ``clk`` registers, since their new wires move the arrivals 
 picoseconds. Each revision's views must therefore be used with its own netlist and SPEF.
 
 ``make check_views`` (and ``check_views_a1``, ``check_views_a2``, ``check_views_b0``,
-``check_views_c0``) checks a revision's
-views against its layout:
+``check_views_c0``, ``check_views_d0``) checks a revision's views against its layout:
 
 - Every SDC view is read without the helper on the routed netlist and its corner's SPEF,
   and every port's setup and hold slack is compared with that of the project's constraints
@@ -610,9 +786,9 @@ views against its layout:
   constraints bound with ``set_max_delay -ignore_clock_latency`` (``rst_n``, ``reg_rst_n``
   and ``scan_in``) are only checked for the presence of their arcs, since a model cannot
   hold such a bound.
-- The LEF and GDS must have every pin on the layer and edge that "Pins" gives, the supply
-  pins of "Supply", obstructions on Metal1 to Metal5 and TopMetal1, and no shape on
-  TopMetal2.
+- The LEF and GDS must have every pin on the layer and edge that "Pins" gives (for D0,
+  "Pins of D0"), the supply pins of "Supply" (for D0, "Supply of D0"), obstructions on
+  Metal1 to Metal5 and TopMetal1, and no shape on TopMetal2.
 
 On the release layouts the SDC views agree with the constraints to 0.000 ps, and the
 models agree with flat timing within 3.8 ps (typical), 3.0 ps (slow) and 1.4 ps (fast), in

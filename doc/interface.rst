@@ -95,10 +95,12 @@ Lane choice
 
 A starting burst goes to a lane with both observation buffers free, the lowest-numbered
 such lane first, else to a lane with one free buffer, again the lowest-numbered first. If
-no buffer is free the burst waits in the two-entry skid buffer and ``smp_ready`` falls. At
-most eight bursts are in the block between their first sample and their last word. A
-ninth waits like a burst with no free buffer, because a lane can hold one decoded burst
-and two loaded ones.
+no buffer is free the burst waits in the two-entry skid buffer and ``smp_ready`` falls. A
+lane can hold one decoded burst and two loaded ones. With three lanes at most eight bursts
+are in the block between their first sample and their last word, the depth of the output
+order queue, and a ninth waits like a burst with no free buffer. D0 has two lanes, so at
+most six bursts are in it, the order queue never fills, and a seventh burst waits for a
+free buffer.
 
 Output interface
 ----------------
@@ -118,7 +120,7 @@ bits     field
 =======  =========================================================================
 9:0      symbol count ``N`` (1 to 512)
 13:10    iteration count used
-15:14    lane that decoded the burst
+15:14    lane that decoded the burst (0 to 2; 0 or 1 in D0, so bit 15 is always 0)
 16       error flag (a malformed burst, see framing)
 17       0 in A0, the decision-changed flag in A1 and A2
 23:18    sequence number, modulo 64, 0 for the first burst after a core reset
@@ -187,7 +189,8 @@ read-only registers are ignored. The staging registers take effect together on a
 addr     name          type  contents (reset value)
 =======  ============  ====  ==========================================================
 0x00     ID            RO    31:8 0x43504D ('CPM'), 7:4 revision, 3:0 LANES; 0x43504D03 in
-                             A0, A1 and A2, 0x43504D13 in B0, 0x43504D23 in C0
+                             A0, A1 and A2, 0x43504D13 in B0, 0x43504D23 in C0,
+                             0x43504D32 in D0
 0x01     CONTROL       RW    3:0 iterations (8), 4 start parity (0), 11:8 observation
                              shift (8); staging
 0x02     PERMUTATION   RW    8:0 f1 (31), 24:16 f2 (64); staging
@@ -198,7 +201,8 @@ addr     name          type  contents (reset value)
 0x08     COMMIT        WO    writing 1 to bit 0 copies every staging register to its
                              active copy in the cycle after the access; reads as 0
 0x09     STATUS        RO    LANES-1:0 lane busy (until its last word has left the
-                             port), 16 a burst is open at the input
+                             port), 16 a burst is open at the input; bits 2:0 in A0 to
+                             C0, bits 1:0 in D0, where bit 2 reads 0
 0x0A     BURSTS_IN     RO    bursts started, modulo 2^32 (0)
 0x0B     BURSTS_OUT    RO    bursts whose last word has left (0)
 0x0C     ERRORS        RO    bursts with the error flag (0)
@@ -208,10 +212,11 @@ addr     name          type  contents (reset value)
 0x14-17  TAPS_ACT      RO    active copies of TAPS0_LO to TAPS1_HI
 =======  ============  ====  ==========================================================
 
-The revision field is 0 in A0, A1 and A2, 1 in B0 and 2 in C0. In B0 and C0 each of its bits
-comes from a tie cell of its own, so that a metal-only respin can give it another value. C0
-runs ``clk`` at 7.2 ns, and every interface of this description keeps its protocol and its
-port budgets in nanoseconds.
+The revision field is 0 in A0, A1 and A2, 1 in B0, 2 in C0 and 3 in D0, and the lane field
+is 3 in A0 to C0 and 2 in D0. From B0 on each revision bit comes from a tie cell of its own,
+so that a metal-only respin can give it another value. C0 and D0 run ``clk`` at 7.2 ns, and
+every interface of this description keeps its protocol and its port budgets in
+nanoseconds.
 
 Forced bits. A write of 0 to the iteration count stores 1. Bit 0 of ``f1`` always reads 1
 and bit 16 (bit 0 of ``f2``) always reads 0, so every stored setting is a permutation. A

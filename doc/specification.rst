@@ -1735,3 +1735,218 @@ The same work in 10% less time raises the power by about 11%, and C0 comes to 7.
 than B0, because its clock tree draws less. The tree's leaf buffers fall from 9.46 to
 7.08 mW, and the spare flops of the grid, which B0 clocked on the lane gate for 93% of the
 run, now run only with their units.
+
+Revision D0
+-----------
+
+D0 is a derivative of C0 for a payload with fewer return-link carriers: two lanes in a die
+of about two thirds of C0's. Each lane is C0's lane, with C0's function, decode schedule
+and turnaround, and ``clk`` stays at 7.2 ns with C0's uncertainties and port budgets in
+both modes. The port list is A0's, every pin stays on A0's edge and in A0's order along it,
+and the block keeps ten macros, five a lane. It decodes two bursts at a time, about 16,650
+bursts of 512 symbols a second at eight iterations against C0's 24,980, and a lane still
+takes a burst in 16,681 cycles, 120.1 us.
+
+D0's RTL in ``d0/rtl`` is a full copy of C0's RTL. It differs in two places: the top's
+``LANES`` is 2, and the ID register's tie cell ``u_cfg.u_revision_tie_0`` is a high tie, so
+the revision field reads 3 and the ID 0x43504D32. With two lanes each lane's descriptor
+carries 0 or 1 in its lane field, so ``dec_desc[15]`` always reads 0, and STATUS has two
+lane-busy bits. Synthesis keeps the output unit's register for ``dec_desc[15]``, which loads
+0, so the port is driven by a register and not by a tie. ``d0/d0.mk`` builds D0 with the
+project's flow, the settings in ``d0/settings.tcl``, C0's constraints and A0's pin order,
+and ``signoff/cpm_rx_d0.toml`` signs it off against A0's pin order and ports.
+
+Floorplan of D0
+~~~~~~~~~~~~~~~
+
+The outline comes from D0's netlist at its first synthesis, 78,203 cells, by A0's
+derivation (see "Floorplan"). With every flop at its scan size the cells take 1,374,432 um2
+(the plan's estimate was 1.39 mm2), and 2% more for spare cells gives 1,401,920 um2. The ten
+macros take 1,026,853 um2, so 62% asks for 3,917,376 um2 of core. Two bands of whole rows
+at 3:2 give 428 rows of 3.78 um (1,617.84 um, 214 rows a band), and the width is then
+rounded to whole sites of 0.48 um: 2,421.60 um, 5,045 sites. The core is 3,917,761 um2 and
+61.99% full at the start. With A0's margins the die is 2,444.64 by 1,640.52 um, 4,010,481 um2,
+3.6% under the specification's bound of 4,160,000 um2. ``make d0_outline_check`` holds the
+floorplan to this: the netlist's cells with the spare share and the macros must fill 62%
+within 0.2%, in lane bands of whole rows, and ``make test_d0_outline_check`` builds the
+floorplan 5% wider, which must fail.
+
+The bands are 808.92 um high, lane 0 north, with C0's structure: the observation buffers in
+a row on each band's north side (R0) and the LLR and metric stores in a row on its south side
+(MX), neighbouring rows back to back, with 10 um halos and 30 um gaps. By the LEF widths the
+observation row is 1,599 um long and the LLR and metric row 1,650 um. The observation row
+starts 300 um into the core, which leaves the west strip for the sample flops, the
+dispatcher and the filters, and the LLR and metric row starts 150 um further east, so the
+east strip keeps 322 um for the decision registers and the output unit. The channel between
+a band's rows is 457 um high against C0's 275 um.
+
+``flow/pins_in_order.tcl`` places the pins from A0's floorplan. It sorts each edge's pins
+along the edge, keeps A0's steps between neighbours, and narrows only gaps wider than
+20 um where an edge's region is shorter than A0's run. The sample pins are centred on the
+die's middle height, the boundary between the bands, where the dispatcher serves both
+lanes, and so are the decoded-output pins. The register pins keep A0's places from the
+south-west corner, west of the LLR row. The test pins, east of the observation row, keep
+A0's distance from the north-east corner, with the two wide gaps between their groups at
+0.48 of A0's. The places are in the integration notes ("Revision D0").
+
+The unit picture shows the routed layout (``doc/d0_units.png``, worst setup and hold paths
+ringed). Every SISO, store and observation buffer is in its own lane's band, and each inner
+SISO spreads over the channel between its band's rows with its recursion beside the reads
+that feed it. Three units cross the boundary between the bands towards the units that both
+lanes share there: lane 0's lane control (100 of its 430 registers, up to 197 um south)
+towards the dispatcher, lane 1's filter (186 of 1,186, up to 242 um north) towards the
+dispatcher, and lane 1's decision register (206 of 512, up to 174 um north) towards the
+output unit. In all, 493 of D0's 12,246 named lane cells lie outside their own band
+(``make d0_lane_bands``), against 2,061 of 18,369 in C0, where lane 1's inner SISO and
+lane 0's decision register stood in other bands. Fencing each lane into its band was tried
+and stopped the placer, because the placer keeps a region's area for its members alone, so
+the top's units and the tree had no rows left (run r16). The crossing units still meet
+timing with margin and their spare groups are in reach, so the boundary is not enforced.
+
+The power grid keeps C0's layers, widths and pitches. At two thirds of C0's current over two
+thirds of its area the drop stays small: sign-off reads 0.082% on VDD and 0.089% on VSS
+(runs r16 and r17).
+
+Clock tree of D0
+~~~~~~~~~~~~~~~~
+
+The tree, its gates and the SRAM schedule are C0's (see "Clock schedule of the 512-word
+SRAMs"), built by the tree script with a request of 0.55 ns, and the clock check measures
+the leads with C0's window and its failing case. On the smaller die the root reaches the
+lane gates sooner, so the mean insertion falls below the aim and the leads sit nearer the
+middle of the window, although the request is unchanged. Figures from the routed layouts
+(run r15 for C0, run r16 for D0):
+
+==============================  ================  ================
+item                            C0                D0
+==============================  ================  ================
+clock gates                     21                15
+tree buffers and inverters      3,155             2,226
+clock wire (mm)                 382               261
+``clk`` mean insertion, slow    2.414 ns          1.945 ns
+``clk`` mean insertion, fast    1.089 ns          0.909 ns
+registers' spread, slow         0.69 ns           0.61 ns
+SRAM leads, slow                0.41 to 0.61 ns   0.48 to 0.55 ns
+SRAM leads, fast                0.21 to 0.27 ns   0.21 to 0.25 ns
+port registers from the mean    65 ps             51 ps
+clock tree power                14.73 mW          10.55 mW
+tree power a lane               4.25 to 4.31 mW   4.37 to 4.40 mW
+==============================  ================  ================
+
+The smallest lead, 0.476 ns, is 76 ps inside the window's lower edge, against C0's 11 ps.
+The tree's power a lane is the root, branches, leaf buffers and gates of each lane's units
+(``scripts/power_table.py``), and it is 2.6% above C0's on the workload, because D0's lanes
+decode for 95% of their run against 90% of C0's. Over a decoded burst a lane's tree takes
+555 nJ against C0's 570 nJ.
+
+Timing of D0
+~~~~~~~~~~~~
+
+``make d0_timing_table`` groups the endpoints under 0.3 ns by class of path, on the placed
+database with ideal clocks and on the routed one with its parasitics (setup at the slow
+corner, hold at the fast corner, functional mode). At placement only the 512-word reads fail,
+as in C0 before its schedule: the metric stores at -0.142 ns on 128 endpoints and the LLR
+stores at -0.074 ns on 64, which the schedule's lead turns into +0.25 ns and more. The
+add-compare-select loops keep more than 0.3 ns at placement and after routing, with one
+trellis step a cycle and no added stage. The tightest class after routing is lane
+control's ``obs_select`` into the inner SISO at +0.124 ns. Sign-off reads +0.126 ns of
+setup and +0.103 ns of hold in both modes (run r16).
+
+==================  =======================  ====================
+class               placed, ideal clocks     routed
+==================  =======================  ====================
+metric reads        -0.142 ns, 128           over 0.3 ns
+LLR reads           -0.074 ns, 64            +0.252 ns, 45
+inner SISO          +0.270 ns, 2             over 0.3 ns
+lane control        over 0.3 ns              +0.124 ns, 10
+every other class   over 0.3 ns              over 0.3 ns
+==================  =======================  ====================
+
+The paths across the die are shorter than C0's. The sample port's registers stand a median
+of 12 um from their pins (at most 163 um), and ``smp_ready``'s register 174 um, against
+654 um in C0. The decoded-output registers stand a median of 129 um from the east edge (at
+most 324 um), against 190 um (1,234 um) in C0.
+
+Power of D0
+~~~~~~~~~~~
+
+Sign-off holds D0 to at most 100 mW and 37,800 nJ on the sustained workload at the typical
+corner at 7.2 ns. The workload is C0's six bursts, which two lanes take three at a time: its
+last lane starts after two loads of 1,024 cycles, and three bursts of 16,681 cycles and a
+tail follow, 52,552 cycles (378.4 us) in the sign-off run against the plan's 52,550. The
+energy bound is 100 mW over that run, so a D0 that met the power bound by decoding more
+slowly would fail it. ``python3 scripts/power_table.py`` on C0's and D0's sign-off power
+runs gives, in mW:
+
+====================  ==============  ==============  ======  ======
+unit or class         C0, a lane      D0, a lane      C0      D0
+====================  ==============  ==============  ======  ======
+inner SISO            14.79 to 14.91  15.33 to 15.37  44.62   30.69
+outer SISO            6.01 to 6.10    6.18 to 6.26    18.16   12.44
+metric store          7.78 to 7.90    8.58 to 8.65    23.53   17.22
+observation buffers   1.36 to 1.37    1.59 to 1.60    4.10    3.19
+LLR stores            1.56 to 1.65    1.75 to 1.76    4.82    3.51
+decision register     1.60 to 1.64    1.69 to 1.71    4.86    3.40
+filter                1.04 to 1.19    1.14 to 1.27    3.28    2.41
+lane control          0.75 to 0.85    0.78 to 0.79    2.41    1.57
+spare cells           0.18 to 0.28    0.22 to 0.27    0.69    0.50
+top units                                             4.20    3.86
+total (sign-off)      35.39 to 35.69  37.51 to 37.57  110.87  78.94
+====================  ==============  ==============  ======  ======
+
+A lane draws about 5% more than in C0 because it decodes for 95% of the run against 90%,
+and the workload's energy is 1.4% over C0's (29,868 against 29,451 nJ), because the top
+units, the ungated part of the tree and the leakage run 45% longer. The figures are from
+run r16, and the release run r17 gave the same.
+
+Bench and gate activity of D0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+D0's bench is C0's with a patch of its own (``d0/tb.patch``): two lanes, the ID 0x43504D32,
+and output stalls of 1,333 to 8,000 cycles in the ``stalls`` run, two thirds of C0's.
+Each output stall ends with every lane handing over the burst it holds, so with two lanes
+and C0's stalls the run took 192,810 cycles in a hand run, past its watchdog of 172,745. With the
+shorter stalls it takes 118,938 cycles against a limit of 168,745. Every other part of the
+bench, its checks, its watchdog and its progress check, is C0's, and all twelve runs pass at
+7.2 ns. The workload gives 16,681 lane cycles, as in C0, and runs for 52,552 cycles.
+
+D0's gates, their enables and their turnarounds are C0's, since D0's SISOs and lane control
+are C0's files, so the bounds of "Gate activity of C0" hold for each of D0's two lanes.
+``make d0_gate_check`` runs D0's copy of the check (``tests/pins/cpm_rx_d0_gates_tb.sv``)
+around D0's testbench in all twelve runs at 7.2 ns. In the workload the inner gates are
+open for exactly 25,080 cycles a lane and the outer gates 24,960, three bursts each, and the
+lane gates for 97% of the run. ``make test_d0_gate_check`` applies C0's five faults to D0's
+gates (``d0/faults``), with lane 1's decision gate in place of lane 2's for the fault during a
+core reset, and each must fail its run with a message that names the gate.
+
+With two lanes at most six bursts are in the block, so the output order queue of eight never
+fills. Coverage shows the terms that follow from a full queue as unreached, the else branch
+of the ready count at ``d0/rtl/dispatcher.sv`` lines 400 to 403, and no exclusion was needed:
+the runs reach 98.4% of the lines and 96.9% of the branches.
+
+Mutants of D0
+~~~~~~~~~~~~~
+
+Sign-off's mutant check on D0's RTL catches 27 of 30 mutants and 20 of 20 of the control
+logic. Each of the three survivors has a check of its own (``make d0_survivor_checks``),
+each with a failing case that it must fail:
+
+- The inner SISO's ``stage_valid[7]`` stuck at 1 in ``pass_done`` is C0's survivor and is
+  proved equal under the lane's token rule as for C0 (``make d0_pass_done_proof``). The
+  rule is watched by D0's SRAM access check (``tests/pins/cpm_rx_d0_writes_tb.sv``) at
+  62,747 inner clock edges of the ``reset_core``, ``reset_both`` and ``workload`` runs, and
+  ``make test_d0_token_check`` shows that a ``tok_last`` held high fails it.
+- Lane 1's permutation skip flag (``u_perm_addr.skip``) left out of its reset is new in D0's
+  draw. Every reader takes ``tok_skip`` with a valid bit, so two proofs cover it
+  (``make d0_skip_proof``): lane control with the mutant equals D0's once ``tok_skip`` is
+  qualified by ``outer_valid`` (``tests/survivors/lane_ctrl_skip.sv``), and the outer SISO
+  reads ``tok_skip`` only with ``tok_valid`` (``tests/survivors/outer_siso_tokens.sv``). A
+  skip flag not loaded at a pass's start, and a forward write without its valid bit, must
+  each end in a difference. The lane control proof runs without the checker's rule on
+  clears, since the mutant's flag has none to pair with.
+- Lane 0's ``llr_oi`` port A clock inverted is new in D0's draw. The pin checks' SRAM clock
+  check catches it: ``make d0_llr_clock_check`` builds exactly this fault
+  (``d0/faults/llr_oi_clock.patch``), which fails the workload run naming only that port's
+  check, while the testbench alone passes it.
+
+As for C0, the token rule is watched in simulation and not proved at the lane level.

@@ -163,6 +163,34 @@ diagnosis and what followed.
      - 0 (DRC and LVS pass)
      - 2.225 mm2 of cells, 110.9 mW on the workload
 
+   * - :doc:`r16_d0_layout`
+     - working tree before b482a94 (the fence script was not kept)
+     - D0 with lane fences, stopped in global placement (GPL-0303)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none placed
+   * - :doc:`r16_d0_layout`
+     - b482a94 (D0)
+     - D0 from synthesis to GDS at 7.2 ns, and a sign-off run of its layout
+     - +0.126
+     - 0
+     - +0.103 (fast, both modes)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 1.534 mm2 of cells, 4.01 mm2 die, 78.9 mW on the workload
+   * - :doc:`r17_release_4_0`
+     - 89777c5 (D0)
+     - D0 release sign-off from a clean checkout, SIGNOFF PASS
+     - +0.126
+     - 0
+     - +0.103 (fast, both modes)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 1.534 mm2 of cells, 4.01 mm2 die, 78.9 mW on the workload
+
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each revision,
 written by ``signoff run ... --record``. ``spare_cells.csv`` holds the spare cells of each
 revision in the same form, written by ``make spare_usage`` (``scripts/spare_usage.py``),
