@@ -134,3 +134,55 @@ The earlier revisions
 
 A0's final DEF came out byte for byte in the release clone (``f4928484...``), and the CI
 dry run of b482a94 rebuilt A0, A1 (``0b06be3c...``) and A2 (``34b1d206...``) byte for byte.
+``make released_revisions`` on a second fresh clone of 89777c5, beside the release run,
+rebuilt B0 and C0 with their former CI parts (function with coverage and mutants, reset,
+pin and gate-activity checks, the layout to GDS with its project checks, early sign-off,
+timing and routed equivalence) and passed in 3,409 s. Their DEF are the released ones::
+
+    8c141b0d95a254efb740807a0369a826e07dffcf9c8b410f57b037935041aa0f  build/b0/flow/final.def
+    f1498f253e4bda547fcacd4f1b11b626dd4f745af3e7c006adcd970b6aca9bff  build/c0/flow/final.def
+
+D0's is ``1371a741378fcbe9a9b4b7f2852865f0b7a8fad4d3c035cd203d379dba6be6dc`` and A0's
+``f4928484522155bcfbe1ad755043d834e2857ef76aba059265c7fb8b0f551d1f``.
+
+Views
+-----
+
+The pin section that the views check reads for D0 is in the integration notes ("Revision
+D0"), committed after the release commit, so the views were written and checked in the
+release clone moved to 6a35b3e, which changes only documents (``make views_d0
+check_views_d0``, 48 s). The SDC views of both modes at the three corners match the
+constraints to 0.000 ps on all 196 signal ports, the timing models match flat timing within
+2.567 ps (slow), 2.468 ps (typical) and 1.713 ps (fast), and the LEF and GDS hold 196
+signal pins and the two supplies, with no shape on TopMetal2. In the second clone, moved to
+the same commit, ``make views_c0 test_check_views_d0`` read C0's views against D0's pin
+section and failed them as it must, on 48 supply shapes against 38. The other revisions'
+views and ``test_check_views`` were not run again for this release; they are as at
+release 3.0.
+
+CI
+--
+
+A dry run of ``.ci/run`` on a fresh clone of 6a35b3e with an empty HOME passed in 1,599 s,
+alone on the machine. ``make check`` builds A0's floorplan and then runs five parts side by
+side, each taking that floorplan as it stands (``A0_PINS_READY``), so that no part reads
+A0's stage hashes while A0's own part may write them:
+
+=====================  ========  ==============================================================
+part                   time (s)  content
+=====================  ========  ==============================================================
+``check_a_function``   292       A0's model tests, reset and pin checks with their failing
+                                 cases, and sign-off's function checks
+``check_a_layout``     1,587     A0's flow to GDS with its checks, early sign-off, timing,
+                                 both equivalence checks, and the respins A1 and A2
+``check_d0_function``  748       D0's function with coverage and mutants, reset, pin,
+                                 gate-activity and survivor checks
+``check_d0_layout``    718       D0's flow to GDS at 7.2 ns, its checks with their failing
+                                 cases, early sign-off, timing and routed equivalence
+``check_released``     159       sign-off's lock, design and bench checks of B0 and C0
+=====================  ========  ==============================================================
+
+The clone's DEF were A0 ``f4928484...``, A1 ``0b06be3c...``, A2 ``34b1d206...`` and D0
+``1371a741...``. The dry run of b482a94, with D0's recording sign-off run sharing the
+machine, had taken 1,693 s. The layouts of B0 and C0 left CI for ``make
+released_revisions`` above.
