@@ -105,6 +105,17 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sha256
 
 place: $(FLOW_DIR)/3_place.odb
 
+# Global-route probe of the placed database, congestion allowed, to judge a floorplan or placement plan before the
+# tree: the router's congestion report, each layer's use by gcell and its log in $(PROBE_DIR)
+PROBE_DIR = $(FLOW_DIR)/probe
+PROBE_ODB = $(FLOW_DIR)/3_place.odb
+.PHONY: groute_probe
+groute_probe: $(PROBE_ODB) flow/groute_probe.tcl
+	@mkdir -p $(PROBE_DIR)
+	PROBE_ODB=$(PROBE_ODB) PROBE_DIR=$(PROBE_DIR) $(PNR_RUN) -log $(PROBE_DIR)/groute_probe.log flow/groute_probe.tcl \
+	  > /dev/null 2>&1 || { tail -30 $(PROBE_DIR)/groute_probe.log; exit 1; }
+	@grep -E "^probe:|^worst slack|^tns" $(PROBE_DIR)/groute_probe.log
+
 # Clock tree: spare cells, tree, setup and hold repair at both corners
 CORNER_VIEWS := $(KIT_VIEWS) $(FAST_LIB) $(MACRO_FAST_LIBS)
 LAYOUT_CONSTRAINTS := $(LAYOUT_SDC) $(FUNC_SDC)
@@ -178,6 +189,19 @@ unit_picture: $(FLOW_DIR)/final.def flow/unit_picture.tcl flow/unit_picture.py
 	PICTURE_DIR=$(PICTURE_DIR) openroad -exit -no_init -no_splash -threads $(THREADS) -log $(PICTURE_DIR)/unit_picture.log \
 	  flow/unit_picture.tcl > /dev/null 2>&1 || { tail -20 $(PICTURE_DIR)/unit_picture.log; exit 1; }
 	$(PYTHON_EXE) flow/unit_picture.py $(PICTURE_DIR)/units.txt $(UNIT_PICTURE)
+
+# Judging a placement: the unit picture of the placed DEF, the open router's congestion map, and each layer's use at
+# the macros' mouths from the probe's guides, all in $(PROBE_DIR)
+.PHONY: placement_views
+placement_views: groute_probe $(CORNER_VIEWS) flow/unit_picture.tcl flow/unit_picture.py flow/groute_pictures.tcl scripts/congestion_places.py
+	UNIT_DEF=$(FLOW_DIR)/3_place.def PICTURE_DIR=$(PROBE_DIR) openroad -exit -no_init -no_splash -threads $(THREADS) \
+	  -log $(PROBE_DIR)/unit_picture.log flow/unit_picture.tcl > /dev/null 2>&1 || { tail -20 $(PROBE_DIR)/unit_picture.log; exit 1; }
+	$(PYTHON_EXE) flow/unit_picture.py $(PROBE_DIR)/units.txt $(PROBE_DIR)/placed_units.png
+	PROBE_DEF=$(FLOW_DIR)/3_place.def PROBE_DIR=$(PROBE_DIR) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) -log $(PROBE_DIR)/pictures.log flow/groute_pictures.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(PROBE_DIR)/pictures.log; exit 1; }
+	python3 scripts/congestion_places.py --def $(FLOW_DIR)/3_place.def --guides $(PROBE_DIR)/route.guide $(FLOW_LEFS) \
+	  | tee $(PROBE_DIR)/mouths.txt
 
 # Project checks that sign-off does not make
 FLOW_LEFS := $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
@@ -377,3 +401,8 @@ include d0/bench.mk
 include tools/d0_gates.mk
 include tools/d0_survivors.mk
 include d0/function.mk
+include e0/e0.mk
+include e0/bench.mk
+include e0/function.mk
+include tools/e0_gates.mk
+include tools/e0_survivors.mk

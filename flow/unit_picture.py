@@ -79,7 +79,9 @@ for line in open(data_path):
         paths.append({"check": fields[1], "corner": fields[2], "slack": float(fields[3]), "points": []})
     elif kind == "point":
         paths[-1]["points"].append((fields[1].replace("\\", ""), float(fields[2]), float(fields[3])))
-if len(paths) != 2 or not all(path["points"] for path in paths):
+# A placed layout (data marked "placed") is drawn without paths; a routed one needs its setup and hold path.
+placed = any(line.split()[:1] == ["placed"] for line in open(data_path))
+if not placed and (len(paths) != 2 or not all(path["points"] for path in paths)):
     sys.exit("unit picture: the data holds no setup and hold path")
 
 # Unnamed cells
@@ -119,7 +121,8 @@ totals = Counter(cell_units)
 print(f"unit picture: {len(cells)} cells, {named} named, {unreached} not reached from a named cell")
 for index, (_, title, _) in enumerate(units):
     print(f"  {title:45s} {totals[index]:7d}")
-missing = [title for index, (_, title, _) in enumerate(units) if totals[index] == 0]
+# Spare cells come with the clock tree stage, so a placed layout has none.
+missing = [title for index, (key, title, _) in enumerate(units) if totals[index] == 0 and not (placed and key == "spares")]
 if missing:
     sys.exit(f"unit picture: no cells found for {', '.join(missing)}")
 
@@ -181,7 +184,7 @@ def draw_path(points, base, rings):
 
 
 tag_layer = layer(103)
-for check, _, _, base in path_styles:
+for check, _, _, base in ([] if placed else path_styles):
     path = next(path for path in paths if path["check"] == check)
     points = [(x, y) for _, x, y in path["points"]]
     draw_path(points, base, True)
@@ -229,14 +232,15 @@ top.shapes(outline_layer).insert(db.DBox(x, y + swatch / 2 - pixel, x + bar, y +
 write(legend_shapes, f"{bar:.0f} um", x + bar + 8 * pixel, y)
 
 x = die.left + 1060 * pixel
-for position, (check, _, _, base) in enumerate(path_styles):
+for position, (check, _, _, base) in enumerate([] if placed else path_styles):
     path = next(path for path in paths if path["check"] == check)
     y = legend_top - (position + 1) * row + swatch / 2
     draw_path([(x + 4 * pixel, y), (x + 3 * swatch, y)], base, False)
     corner = "slow" if check == "setup" else "fast"
     write(legend_shapes, f"worst {check}, {corner} corner: {path['slack']:+.3f} ns", x + 3 * swatch + 8 * pixel,
           y - swatch / 2)
-write(legend_shapes, "func mode, ends ringed", x + 3 * swatch + 8 * pixel, legend_top - 3 * row)
+write(legend_shapes, "placed, before the clock tree" if placed else "func mode, ends ringed", x + 3 * swatch + 8 * pixel,
+      legend_top - 3 * row)
 legend_bottom = legend_top - 4 * row - 8 * pixel
 
 # View

@@ -1,22 +1,26 @@
-# Cells, nets, SRAMs and worst paths of the routed design, for flow/unit_picture.py
+# Cells, nets, SRAMs and worst paths of the routed design, for flow/unit_picture.py. With UNIT_DEF set, a placed DEF
+# is drawn instead, without paths.
 
 source flow/corners.tcl
-read_def $::env(FLOW_DIR)/final.def
+set placed_only [expr {[info exists ::env(UNIT_DEF)] && $::env(UNIT_DEF) ne ""}]
+read_def [expr {$placed_only ? $::env(UNIT_DEF) : "$::env(FLOW_DIR)/final.def"}]
 
-# Parasitics
-# Layouts extracted before the corners got their own capacitance scale have one SPEF for both.
-foreach corner {slow fast} {
-  set spef $::env(FLOW_DIR)/final_$corner.spef
-  if {![file exists $spef]} {
-    set spef $::env(FLOW_DIR)/final.spef
+if {!$placed_only} {
+  # Parasitics
+  # Layouts extracted before the corners got their own capacitance scale have one SPEF for both.
+  foreach corner {slow fast} {
+    set spef $::env(FLOW_DIR)/final_$corner.spef
+    if {![file exists $spef]} {
+      set spef $::env(FLOW_DIR)/final.spef
+    }
+    read_spef -corner $corner $spef
   }
-  read_spef -corner $corner $spef
-}
 
-# The port budgets are set from the mean clock arrival, which the constraints measure only on a built tree.
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
+  # The port budgets are set from the mean clock arrival, which the constraints measure only on a built tree.
+  set ::clock_tree_built 1
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -100,8 +104,12 @@ proc write_path {out kind corner check} {
       [microns [expr {([$box yMin] + [$box yMax]) / 2}]]"
   }
 }
-write_path $out max slow setup
-write_path $out min fast hold
-report_checks -path_delay max -corner slow -group_path_count 1 > $::env(PICTURE_DIR)/setup_paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 1 > $::env(PICTURE_DIR)/hold_paths.rpt
+if {$placed_only} {
+  puts $out "placed"
+} else {
+  write_path $out max slow setup
+  write_path $out min fast hold
+  report_checks -path_delay max -corner slow -group_path_count 1 > $::env(PICTURE_DIR)/setup_paths.rpt
+  report_checks -path_delay min -corner fast -group_path_count 1 > $::env(PICTURE_DIR)/hold_paths.rpt
+}
 close $out

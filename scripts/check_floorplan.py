@@ -7,6 +7,8 @@ import re
 import sys
 
 UTILIZATION_TARGET = 0.62
+# A revision may set its own start utilization in its settings (start_utilization).
+
 UTILIZATION_TOLERANCE = 0.03
 DERIVED_TOLERANCE = 0.002
 TOP_SIGNAL_LAYER = "Metal5"
@@ -155,9 +157,10 @@ def check_outline(check, design, cells, settings):
             start += width * height
     print(f"utilization {start / core_area:.1%} at the start and {placed / core_area:.1%} as placed, "
           f"of a {settings['core_width']:.2f} x {settings['core_height']:.2f} um core")
-    check.expect(abs(start / core_area - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+    target = float(settings.get("start_utilization", UTILIZATION_TARGET))
+    check.expect(abs(start / core_area - target) <= UTILIZATION_TOLERANCE,
                  f"utilization {start / core_area:.1%} at the start is not within {UTILIZATION_TOLERANCE:.0%} of "
-                 f"{UTILIZATION_TARGET:.0%}")
+                 f"{target:.0%}")
     width = float(settings["core_width"])
     height = float(settings["core_height"])
     check.expect(1.4 <= width / height <= 1.6, f"core {width} x {height} um is not about 3:2")
@@ -166,7 +169,8 @@ def check_outline(check, design, cells, settings):
 
 
 def check_derived_outline(check, design, cells, settings):
-    """An outline derived from the netlist: 62% at the start with the spare share, in lane bands of whole rows."""
+    """An outline derived from the netlist: 62% (or the revision's start_utilization) at the start with the spare
+    share, in lane bands of whole rows."""
     core_area = float(settings["core_width"]) * float(settings["core_height"])
     cell_area = 0.0
     macro_area = 0.0
@@ -184,9 +188,10 @@ def check_derived_outline(check, design, cells, settings):
     start = (cell_area * (1 + float(settings["spare_share"])) + macro_area) / core_area
     print(f"derived outline: {cell_area:.0f} um2 of cells with {float(settings['spare_share']):.0%} spares and "
           f"{macro_area:.0f} um2 of macros fill {start:.2%} of the core")
-    check.expect(abs(start - UTILIZATION_TARGET) <= DERIVED_TOLERANCE,
+    target = float(settings.get("start_utilization", UTILIZATION_TARGET))
+    check.expect(abs(start - target) <= DERIVED_TOLERANCE,
                  f"the outline is not derived from the netlist: {start:.2%} at the start with spares, not "
-                 f"{UTILIZATION_TARGET:.0%} within {DERIVED_TOLERANCE:.1%}")
+                 f"{target:.0%} within {DERIVED_TOLERANCE:.1%}")
     row_height = max(heights, key=heights.get)
     rows = float(settings["core_height"]) / int(settings["lane_count"]) / row_height
     check.expect(abs(rows - round(rows)) < 1e-3, f"a lane band is {rows:.2f} rows high, not a whole number")
@@ -413,7 +418,7 @@ def main():
     parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--derived-outline", action="store_true",
-                        help="on the floorplan's DEF: hold the outline to 62%% of the netlist with its spare share, "
+                        help="on the floorplan's DEF: hold the outline to 62%% (or start_utilization) of the netlist with its spare share, "
                              "in bands of whole rows")
     arguments = parser.parse_args()
 
