@@ -132,3 +132,17 @@ equivalence_routed_d0: d0_gds
 	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e 's|@THREADS@|$(D0_THREADS)|' -e '/^hints:/d' \
 	  tools/eqcheck.yaml.in > $(D0_EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(D0_EQUIVALENCE_DIR)) && eqcheck --config job.yaml
+
+# Equivalence of E0's routed netlist with E0's RTL, as for A0
+E0_EQUIVALENCE_DIR = $(E0_DIR)/equivalence
+
+.PHONY: equivalence_routed_e0
+equivalence_routed_e0: e0_gds
+	rm -rf $(E0_EQUIVALENCE_DIR)
+	mkdir -p $(E0_EQUIVALENCE_DIR)/inputs
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --threads $(E0_THREADS) --remove-port scan_out \
+	  -o $(E0_EQUIVALENCE_DIR)/inputs/ref.v $(E0_RTL_FILES) > $(E0_EQUIVALENCE_DIR)/ref.log 2>&1
+	python3 scripts/strip_ports.py --port scan_out $(E0_DIR)/flow/final.v > $(E0_EQUIVALENCE_DIR)/inputs/net.v
+	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e 's|@THREADS@|$(E0_THREADS)|' -e '/^hints:/d' \
+	  tools/eqcheck.yaml.in > $(E0_EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(E0_EQUIVALENCE_DIR)) && eqcheck --config job.yaml
