@@ -93,7 +93,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 # Placement: global placement, scan stitching, repair, detailed placement, placed timing
-PLACE_INPUTS := $(FLOW_SETTINGS) flow/place.tcl flow/siso_control.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/scan.tcl flow/libraries.tcl flow/pictures.tcl \
+PLACE_INPUTS := $(FLOW_SETTINGS) flow/place.tcl flow/siso_control.tcl flow/lane_band_regions.tcl flow/edge_flops.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/scan.tcl flow/libraries.tcl flow/pictures.tcl \
                 $(FUNC_SDC) $(KIT_VIEWS) $(PLATFORM_DIR)/setRC.tcl $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/place.sha256: $(PLACE_INPUTS) FORCE
 	$(call input_hash,$(PNR_VERSION))
@@ -334,10 +334,10 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Continuous integration: function, the flow through routing, the project's own checks, constraints and equivalence
-# A0 in two parts (function, and the layout with its respins), D0's function and layout, and the lock, design and bench
-# of B0 and C0 run side by side as make runs of their own, each with its log, once A0's floorplan, whose pins the other
-# revisions copy or follow, and the kit views that they share are in place. The layouts of B0 and C0, with their
-# coverage and mutants, are rebuilt by the release target released_revisions.
+# A0 in two parts (function, and the layout with its respins), E0's function and layout, and the lock, design and bench
+# of B0, C0 and D0 run side by side as make runs of their own, each with its log, once A0's floorplan, whose pins the
+# other revisions copy or follow, and the kit views that they share are in place. The layouts of B0, C0 and D0, with
+# their coverage and mutants, are rebuilt by the release target released_revisions.
 check_a_function: model_test reset_xcheck test_reset_xcheck pin_checks test_pin_checks function
 	@echo "check_a_function: all steps passed"
 
@@ -347,17 +347,18 @@ check_a_layout: gds check_floorplan test_check_floorplan check_spares test_check
 
 check_a: check_a_function check_a_layout
 
-check_released: b0_tb c0_tb
+check_released: b0_tb c0_tb d0_tb
 	signoff run signoff/cpm_rx_b0.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/released_b0
 	signoff run signoff/cpm_rx_c0.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/released_c0
+	signoff run signoff/cpm_rx_d0.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/released_d0
 	@echo "check_released: all steps passed"
 
-# Every release rebuilds B0 and C0 with all their CI parts, from the same commit.
-released_revisions: check_b0 check_c0
-	@sha256sum $(B0_DIR)/flow/final.def $(C0_DIR)/flow/final.def
+# Every release rebuilds B0, C0 and D0 with all their CI parts, from the same commit.
+released_revisions: check_b0 check_c0 check_d0
+	@sha256sum $(B0_DIR)/flow/final.def $(C0_DIR)/flow/final.def $(D0_DIR)/flow/final.def
 	@echo "released_revisions: all steps passed"
 
-CHECK_PARTS := check_a_function check_a_layout check_d0_function check_d0_layout check_released
+CHECK_PARTS := check_a_function check_a_layout check_e0_function check_e0_layout check_released
 .PHONY: check_a check_a_function check_a_layout check_released released_revisions kit_views check_parts
 kit_views: $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS)
 

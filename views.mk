@@ -2,7 +2,7 @@
 
 # The views are written from a layout as it stands in the build folder. make does not rebuild the layout here, so a
 # views target never starts the flow or an ECO: build the revision first (make gds, make a1 a1_gds, make b0_gds, make c0_gds,
-# make d0_gds).
+# make d0_gds, make e0_gds).
 TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MACRO_TYP_LIBS := $(foreach macro,$(MACROS),$(BUILD)/kit/$(macro)_typ_1p20V_25C.lib)
 VIEW_CORNERS := slow typ fast
@@ -114,6 +114,11 @@ D0_VIEWS_DIR := $(BUILD)/views_d0
 VIEWS_PIN_SECTION_views_d0 := --revision "Revision D0"
 $(call revision_views,views_d0,$(D0_VIEWS_DIR),$(BUILD)/d0/flow/final,func=constraints/c0/func.sdc)
 
+# E0 keeps C0's constraints, and its pins are in a section of the integration notes of their own.
+E0_VIEWS_DIR := $(BUILD)/views_e0
+VIEWS_PIN_SECTION_views_e0 := --revision "Revision E0"
+$(call revision_views,views_e0,$(E0_VIEWS_DIR),$(BUILD)/e0/flow/final,func=constraints/c0/func.sdc)
+
 # Failing cases, each against A0's views and layout
 # A0's SDC views read on A1's layout: the header names another DEF, and A1's tree gives clk another reference
 # register, so the port slacks differ too.
@@ -182,8 +187,19 @@ test_check_views_d0:
 	  || { echo "test_check_views_d0: FAIL, the supply pins were not named"; exit 1; }
 	@echo "test_check_views_d0: PASS, C0's views fail D0's pin section"
 
+# Failing case of E0's own pin section: D0's views read against E0's section of the integration notes must fail on
+# the pin places, since D0's die is smaller.
+.PHONY: test_check_views_e0
+test_check_views_e0:
+	@mkdir -p $(VIEWS_TEST_DIR)
+	@if $(CHECK_VIEWS_LAYOUT) --views $(D0_VIEWS_DIR) $(VIEWS_PIN_SECTION_views_e0) > $(VIEWS_TEST_DIR)/d0_as_e0.log 2>&1; then \
+	  echo "test_check_views_e0: FAIL, D0's views passed E0's pin section"; exit 1; fi
+	@grep -E "^(FAIL|layout views:)" $(VIEWS_TEST_DIR)/d0_as_e0.log | head -4
+	@grep -q "^FAIL" $(VIEWS_TEST_DIR)/d0_as_e0.log || { echo "test_check_views_e0: FAIL, no difference was named"; exit 1; }
+	@echo "test_check_views_e0: PASS, D0's views fail E0's pin section"
+
 # Views of the revisions and their checks, for a release; the layouts must be built first
 .PHONY: release_views
-release_views: views views_a1 views_a2 views_b0 views_c0 views_d0 check_views check_views_a1 check_views_a2 check_views_b0 \
-               check_views_c0 check_views_d0 \
-               test_check_views test_check_views_d0
+release_views: views views_a1 views_a2 views_b0 views_c0 views_d0 views_e0 check_views check_views_a1 check_views_a2 \
+               check_views_b0 check_views_c0 check_views_d0 check_views_e0 \
+               test_check_views test_check_views_d0 test_check_views_e0

@@ -3,9 +3,11 @@
 
 E0_DIR := $(BUILD)/e0
 E0_THREADS := 4
+# Settings of the layout; a recorded attempt may name its own, which source these (e0/attempts)
+E0_SETTINGS ?= e0/settings.tcl
 E0_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("e0/design.json"))["files"]))')
 E0_FLOW = $(MAKE) --no-print-directory THREADS=$(E0_THREADS) SYNTH_DIR=$(E0_DIR)/synth FLOW_DIR=$(E0_DIR)/flow \
-          RTL_FILES="$(E0_RTL_FILES)" FLOW_SETTINGS=e0/settings.tcl PIN_ORDER_DEF=$(E0_PIN_ORDER) \
+          RTL_FILES="$(E0_RTL_FILES)" FLOW_SETTINGS=$(E0_SETTINGS) PIN_ORDER_DEF=$(E0_PIN_ORDER) \
           FUNC_SDC=constraints/c0/func.sdc LAYOUT_SDC=constraints/c0/layout.sdc \
           PNR_CTS_ARGS="$(C0_PNR_CTS_ARGS)" MACRO_SCHEDULE="$(E0_MACRO_SCHEDULE)"
 
@@ -63,7 +65,8 @@ test_e0_outline_check: e0_floorplan
 	@echo "test_e0_outline_check: PASS, a core 5% too wide is caught"
 
 e0_layout_checks: e0_gds
-	$(MAKE) --no-print-directory e0_outline_check test_e0_outline_check
+	$(MAKE) --no-print-directory e0_outline_check test_e0_outline_check e0_lane_bands test_e0_lane_bands e0_edge_flops \
+	  test_e0_edge_flops
 	$(E0_CHECK) check_floorplan test_check_floorplan check_spares test_check_spares check_clocks test_check_clocks \
 	  test_check_clock_schedule scan_shift test_scan_shift
 
@@ -81,7 +84,7 @@ e0_timing_classes: e0_gds
 # Timing table of E0 by class: the placed database with placement parasitics and ideal clocks, and the routed one,
 # endpoints under 0.3 ns counted
 E0_TABLE_DIR = $(E0_DIR)/table
-.PHONY: e0_timing_table e0_lane_bands
+.PHONY: e0_timing_table
 e0_timing_table: e0_gds
 	@mkdir -p $(E0_TABLE_DIR)
 	CHECK_ODB=$(E0_DIR)/flow/3_place.odb TIMING_SDC=constraints/c0/func.sdc TIMING_MODE=func SLACK_LIMIT=0.3 TIMING_IDEAL_CLOCKS=1 \
@@ -90,9 +93,40 @@ e0_timing_table: e0_gds
 	@grep -E "^(func|class)" $(E0_TABLE_DIR)/placed_func.log
 	$(MAKE) --no-print-directory e0_timing_classes TABLE_SLACK=0.3
 
-# Lane cells outside their own lane's band, by unit
-e0_lane_bands: e0_place
-	python3 scripts/lane_bands.py --def $(E0_DIR)/flow/3_place.def --settings flow/settings/floorplan.tcl --settings e0/settings.tcl
+# Lane bands (specification, "Floorplan of E0"): each SISO's recursion and read-capture registers and each decision
+# register in their own lane's band, every other named lane cell within 250 um of it, on the routed layout
+E0_BAND_CHECK = python3 scripts/lane_bands.py --settings flow/settings/floorplan.tcl --settings e0/settings.tcl \
+                --held "u_decision_reg.*" "u_inner.state_metric*" "u_outer.state_metric*" "*.read_data*" --reach 250
+E0_CHECKS_DIR = $(E0_DIR)/checks
+.PHONY: e0_lane_bands test_e0_lane_bands e0_edge_flops test_e0_edge_flops
+e0_lane_bands: e0_gds
+	$(E0_BAND_CHECK) --def $(E0_DIR)/flow/final.def
+
+# Failing case: one of lane 2's decision register cells moved 40 um into lane 1's band, whose south edge is
+# 11.34 + 608.58 um from the die's
+test_e0_lane_bands: e0_gds
+	@mkdir -p $(E0_CHECKS_DIR)
+	python3 scripts/move_component.py --def $(E0_DIR)/flow/final.def --out $(E0_CHECKS_DIR)/band_moved.def \
+	  --component 'gen_lane\[2\].u_lane.u_decision_reg.decisions\[0\]$$_DFFE_PP_' --y 659.92
+	@if $(E0_BAND_CHECK) --def $(E0_CHECKS_DIR)/band_moved.def > $(E0_CHECKS_DIR)/band_moved.log; then \
+	  echo "test_e0_lane_bands: FAIL, a decision register cell 40 um out of its band passed"; exit 1; fi
+	@grep -m 1 "FAIL gen_lane\[2\].u_lane.u_decision_reg.decisions\[0\]" $(E0_CHECKS_DIR)/band_moved.log
+	@echo "test_e0_lane_bands: PASS, a decision register cell out of its band is caught"
+
+# Edge flops (specification, "Floorplan of E0"): every sample and decoded-output register within 100 um of its pin
+E0_EDGE_CHECK = python3 scripts/edge_flops.py $(FLOW_LEFS) --ports "smp_*" "dec_*" --limit 100
+e0_edge_flops: e0_gds
+	$(E0_EDGE_CHECK) --def $(E0_DIR)/flow/final.def
+
+# Failing case: the register of dec_data[0] moved 150 um west
+test_e0_edge_flops: e0_gds
+	@mkdir -p $(E0_CHECKS_DIR)
+	python3 scripts/move_component.py --def $(E0_DIR)/flow/final.def --out $(E0_CHECKS_DIR)/edge_moved.def \
+	  --component 'u_out.dec_data\[0\]$$_DFFE_PP0P_' --dx -150
+	@if $(E0_EDGE_CHECK) --def $(E0_CHECKS_DIR)/edge_moved.def > $(E0_CHECKS_DIR)/edge_moved.log; then \
+	  echo "test_e0_edge_flops: FAIL, an output register 150 um from its pin passed"; exit 1; fi
+	@grep -m 1 "FAIL u_out.dec_data\[0\]" $(E0_CHECKS_DIR)/edge_moved.log
+	@echo "test_e0_edge_flops: PASS, an output register far from its pin is caught"
 
 # Continuous integration of E0's layout
 check_e0_layout: e0_layout_checks early_e0 signoff_timing_e0 equivalence_routed_e0
@@ -105,10 +139,16 @@ signoff_e0: e0_rtl_checks e0_gate_check test_e0_gate_check e0_survivor_checks e0
             $(E0_DIR)/a0_final.def
 	signoff run signoff/cpm_rx_e0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpm_rx_e0
 
-# Pictures of E0's routed layout and of its units, placed beside the documents
+# Pictures of E0's routed layout, of its units and of the congestion at global route of the clocked database (the
+# open router's global route with the flow's layer adjustments), placed beside the documents
 e0_pictures: e0_gds
 	$(E0_FLOW) unit_picture PICTURE_DIR=$(E0_DIR)/pictures UNIT_PICTURE=doc/e0_units.png
 	cp $(E0_DIR)/flow/routed.png doc/e0_layout.png
+	PROBE_DEF=$(E0_DIR)/flow/4_cts.def PROBE_DIR=$(E0_DIR)/pictures QT_QPA_PLATFORM=offscreen \
+	  XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) openroad -exit -no_init -no_splash -threads $(E0_THREADS) \
+	  -log $(E0_DIR)/pictures/congestion.log flow/groute_pictures.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(E0_DIR)/pictures/congestion.log; exit 1; }
+	cp $(E0_DIR)/pictures/congestion_map.png doc/e0_congestion.png
 
 # Global-route probe of E0's placed database: congestion report, unit picture, congestion map and layer use at the
 # mouths

@@ -105,3 +105,25 @@ foreach row [concat [dict values $observation_rows] [dict values $llr_rows]] {
     odb::dbBlockage_create $block [lindex $left 2] [lindex $left 1] [lindex $right 0] [lindex $left 3]
   }
 }
+
+# Mouths
+# A revision may keep the cell density down in front of each macro's pin edge (south for R0, north for MX), where
+# its read and write buses leave it: a partial blockage macro_mouth_blockage {depth max_density} beyond the halo.
+if {[info exists macro_mouth_blockage]} {
+  lassign $macro_mouth_blockage mouth_depth mouth_density
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    if {[$inst getOrient] eq "R0"} {
+      set y1 [expr {[$box yMin] / double($dbu) - $macro_halo}]
+      set y0 [expr {$y1 - $mouth_depth}]
+    } else {
+      set y0 [expr {[$box yMax] / double($dbu) + $macro_halo}]
+      set y1 [expr {$y0 + $mouth_depth}]
+    }
+    create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $mouth_density
+    puts [format "mouth: %s, %.0f%% at most from %.2f to %.2f um" [$inst getName] $mouth_density $y0 $y1]
+  }
+}

@@ -19,10 +19,31 @@ foreach pattern $placement_kept_ties {
   set_dont_touch $ties
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties -filter "direction == output"]]
 }
-global_placement -density $place_density -timing_driven
+
+# Revisions may hold registers in their lane's band and the edge flops beside their pins, and place for routability as
+# well as timing.
+if {[info exists edge_flop_ports]} {
+  source flow/edge_flops.tcl
+}
+set placement_options {}
+if {[info exists place_routability_driven] && $place_routability_driven} {
+  lappend placement_options -routability_driven
+}
+global_placement -density $place_density -timing_driven {*}$placement_options
 if {[info exists siso_control_reach]} {
   source flow/siso_control.tcl
-  global_placement -density $place_density -timing_driven -skip_initial_place
+}
+if {[info exists lane_band_registers]} {
+  source flow/lane_band_regions.tcl
+}
+if {[info exists lane_band_registers] || [info exists siso_control_reach]} {
+  global_placement -density $place_density -timing_driven -skip_initial_place {*}$placement_options
+}
+if {[info exists lane_band_registers]} {
+  source flow/lane_band_regions.tcl
+  if {$lane_band_boxed > 0} {
+    global_placement -density $place_density -timing_driven -skip_initial_place {*}$placement_options
+  }
 }
 unset_dont_touch [get_nets scan_en]
 
@@ -53,6 +74,11 @@ repair_design
 detailed_placement
 check_placement -verbose
 global_connect
+if {[info exists edge_flops]} {
+  foreach inst $edge_flops {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Placed timing
 estimate_parasitics -placement

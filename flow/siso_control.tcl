@@ -37,6 +37,14 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     }
     set reach [expr {int($reach_um * $dbu)}]
 
+    # With lane bands, the box stays inside its lane's band.
+    if {[info exists lane_band_registers]} {
+      set core [$block getCoreArea]
+      set band [expr {([$core yMax] - [$core yMin]) / double($lane_count)}]
+      set top [expr {[$core yMax] - $lane * $band}]
+      set y [expr {min(max($y, $top - $band + $reach), $top - $reach)}]
+    }
+
     set region [odb::dbRegion_create $block control_lane${lane}_$unit]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [expr {int($x) - $reach}] [expr {int($y) - $reach}] [expr {int($x) + $reach}] [expr {int($y) + $reach}]

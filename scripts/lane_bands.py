@@ -1,9 +1,17 @@
 #!/usr/bin/env python3
-"""Registers of each lane unit that lie outside their own lane's band, in a placed DEF."""
+"""Registers of each lane unit that lie outside their own lane's band, in a placed DEF.
+
+With --held, the cells that match those patterns (after gen_lane[N].u_lane.) must lie inside their own band, and with
+--reach, every other lane register within that distance of it; either rule broken fails the check.
+"""
 
 import argparse
 import collections
+import fnmatch
 import re
+import sys
+
+REGISTER = re.compile(r"sg13g2_s?dfrbpq?_\d")
 
 
 def read_settings(paths):
@@ -20,7 +28,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", action="append", required=True)
+    parser.add_argument("--held", nargs="*", default=[], help="patterns of cells that must stay in their band")
+    parser.add_argument("--reach", type=float, help="largest distance outside the band for other named lane cells")
     arguments = parser.parse_args()
+    failures = []
     settings = read_settings(arguments.settings)
     lanes = int(settings["lane_count"])
     core_bottom = float(settings["core_margin_y"])
@@ -45,6 +56,13 @@ def main():
         if distance > 0.0:
             unit[1] += 1
             unit[2] = max(unit[2], distance)
+        local = name[len(lane_match.group(0)) - len(lane_match.group(2)):]
+        held = any(fnmatch.fnmatchcase(local, pattern) for pattern in arguments.held)
+        register = REGISTER.match(match.group(2)) is not None
+        if held and distance > 0.0:
+            failures.append(f"{name} lies {distance:.1f} um outside lane {lane}'s band")
+        elif not held and register and arguments.reach is not None and distance > arguments.reach:
+            failures.append(f"{name} lies {distance:.1f} um outside lane {lane}'s band, over {arguments.reach:.0f} um")
 
     print(f"{'lane':>4} {'unit':<20} {'cells':>6} {'outside':>8} {'farthest':>9}")
     for (lane, unit), (count, outside, farthest) in sorted(units.items()):
@@ -52,7 +70,14 @@ def main():
     outside = sum(unit[1] for unit in units.values())
     total = sum(unit[0] for unit in units.values())
     print(f"lane bands: {outside} of {total} named lane cells lie outside their own band")
+    if arguments.held or arguments.reach is not None:
+        for failure in failures[:20]:
+            print(f"FAIL {failure}")
+        if len(failures) > 20:
+            print(f"FAIL and {len(failures) - 20} more")
+        print("lane band check " + ("failed" if failures else "passed"))
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
