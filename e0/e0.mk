@@ -59,7 +59,7 @@ e0_outline_check: e0_floorplan
 E0_WIDE_DIR = $(E0_DIR)/floorplan_wide
 test_e0_outline_check: e0_floorplan
 	$(E0_FLOW) floorplan FLOW_DIR=$(E0_WIDE_DIR) FLOW_SETTINGS=tests/cases/floorplan_e0_wide.tcl
-	@if $(E0_OUTLINE_CHECK) --settings tests/cases/floorplan_e0_wide.tcl --def $(E0_WIDE_DIR)/2_floorplan.def \
+	@if $(E0_OUTLINE_CHECK) --settings e0/settings.tcl --settings tests/cases/floorplan_e0_wide.tcl --def $(E0_WIDE_DIR)/2_floorplan.def \
 	  > $(E0_WIDE_DIR)/check.log; then echo "test_e0_outline_check: FAIL, a core 5% too wide passed"; exit 1; fi
 	@grep "FAIL the outline is not derived from the netlist" $(E0_WIDE_DIR)/check.log
 	@echo "test_e0_outline_check: PASS, a core 5% too wide is caught"

@@ -79,6 +79,10 @@ set edge_flop_rows 4
 # store and its llr_io store, at the metric store's pin edge (run r18). Each macro's mouth keeps at most half the cell
 # density for 10 um beyond its halo, so that fewer pins crowd the wires that leave it.
 set macro_mouth_blockage {10.0 50}
+# Beside the west end of each observation row, where the wires from the west strip turn into the band, Metal3 stood
+# over capacity at 72% and again at 70% (run r18): the 60 um west of each observation row's halo keep at most 60% cell
+# density too. At 40 um and 50% one track stayed over.
+set observation_corner_blockage {60.0 60}
 
 # Routing
 # C0's layer adjustments, kept as a floor.

@@ -1,6 +1,7 @@
 # Edge flops beside their pins: every register that meets a port of the interfaces in edge_flop_ports on its net is
 # placed at the core edge, edge_flop_offset um inside it, in the row within edge_flop_rows rows of its pin where it
-# lands nearest, and held there (FIRM) through placement.
+# lands nearest, and held there (FIRM) through the flow, since timing repair after the tree would otherwise move an
+# output register towards its logic (run r18).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -127,3 +127,25 @@ if {[info exists macro_mouth_blockage]} {
     puts [format "mouth: %s, %.0f%% at most from %.2f to %.2f um" [$inst getName] $mouth_density $y0 $y1]
   }
 }
+
+# West ends of the observation rows
+# A revision may keep the cell density down beside the west end of each observation row, where the wires from the
+# west strip turn into the band: a partial blockage observation_corner_blockage {width max_density} west of the first
+# buffer's halo, over the macro's height and its mouth.
+if {[info exists observation_corner_blockage]} {
+  lassign $observation_corner_blockage corner_width corner_density
+  set corner_depth [expr {[info exists mouth_depth] ? $mouth_depth : 0.0}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $observation_masters} continue
+    set box [$inst getBBox]
+    # Only the first buffer of each row: the second's west side is the gap, a blockage already.
+    if {[$box xMin] / double($dbu) - $core_x > $observation_row_x + $site_width} continue
+    set x1 [expr {[$box xMin] / double($dbu) - $macro_halo}]
+    set x0 [expr {max($core_x, $x1 - $corner_width)}]
+    set y0 [expr {[$box yMin] / double($dbu) - $macro_halo - $corner_depth}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    if {$x1 - $x0 < 1.0} continue
+    create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $corner_density
+    puts [format "corner: %s, %.0f%% at most from x %.2f to %.2f um" [$inst getName] $corner_density $x0 $x1]
+  }
+}

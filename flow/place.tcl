@@ -74,9 +74,11 @@ repair_design
 detailed_placement
 check_placement -verbose
 global_connect
-if {[info exists edge_flops]} {
+# A revision may let its edge flops go to the later stages' legalizer, kept from timing repair.
+if {[info exists edge_flops] && [info exists edge_flop_release] && $edge_flop_release} {
   foreach inst $edge_flops {
     $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
   }
 }
 

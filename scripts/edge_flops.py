@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Distance of each edge flop from its pin, in a placed or routed DEF.
 
-An edge flop is a register on the net of a port of the given interfaces, directly or through buffers and inverters,
-by its D pin for an input and its Q pin for an output.
+An edge flop is a register on the net of a port of the given interfaces, directly or through buffers, inverters and
+hold delay cells, by its D pin for an input and its Q pin for an output.
 Its distance is the Manhattan distance from the port's pin to the register's centre. The check fails where a
 register stands farther than the limit, where a port's net cannot be followed, and where no edge flop is found at all.
 Ports whose net meets logic before any register are listed without a distance.
@@ -14,7 +14,7 @@ import re
 import sys
 
 FLOP = re.compile(r"sg13g2_s?dfrbpq?_\d")
-BUFFER = re.compile(r"sg13g2_(buf|inv)_\d+")
+BUFFER = re.compile(r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)")
 
 
 def read_sizes(paths):
