@@ -14,7 +14,8 @@ layout, and rows C1 to C4 from a reading of the plan of revision C0 and its lock
 with the kit's timing models, before its layout. Rows D1 to D5 come from a reading of the
 plan of revision D0 and its locked limits, with C0's RTL, locked testbench, interface
 description and sign-off configuration, before its design work. Row D6 was found in that
-work, not by the reading.
+work, not by the reading. Rows E1 to E5 come from a reading of the plan of revision E0, C0
+in a smaller die, with its locked limits and C0's layouts, before its design work.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +325,55 @@ work, not by the reading.
        cycles against a limit of 168,745. No check is changed or removed, and the progress
        check, which counts the longest stall, becomes tighter.
      - Sign-off's ``bench`` and ``gatesim`` on D0 (``stalls`` run), runs r16 and r17.
+
+   * - E1
+     - Revision E0. The routing plan counted on reserves that are not there: the grid's
+       Metal5 straps stand only over the SRAMs, so thinning them frees no track at the macro
+       mouths, the trellis wiring, the filters or the spare groups, and with the rows 70% full
+       as placed a gcell at 65% of Metal3 in C0 needs about 81% in E0 against 70% left.
+     - medium
+     - C0's layer adjustments are a floor. The first run placed and globally routed C0's
+       netlist in E0's first outline and read each layer's use at the macros' mouths; the
+       relief went where the causes were: partial blockages in front of each macro's pin
+       edge, placement for routability (attempt 4) and boxes for the lane units.
+     - The global-route probe of each kept placement (``make e0_groute_probe``: overflow,
+       each layer's use at every mouth, the congestion map), the overflow after the tree in
+       every attempt, run r18, and ``doc/e0_congestion.png``.
+   * - E2
+     - Revision E0. C0's gate-activity check cannot serve E0: its locked bounds fix the
+       turnarounds, so a correct E0 with a stage added into the inner SISO fails every inner
+       gate, and C0's target simulates C0's RTL, so an E0 with lane 1's inner gate held open
+       passes both goals.
+     - medium
+     - E0's own copy of the check (``tests/pins/cpm_rx_e0_gates_tb.sv``) on E0's RTL, with
+       bounds from E0's turnaround, which is C0's (``tests/pins/e0_gate_bounds.svh``), and C0's
+       five faults applied to E0's RTL as its failing cases.
+     - ``make e0_gate_check`` and ``make test_e0_gate_check`` in CI (``check_e0_function``).
+   * - E3
+     - Revision E0. The route stage stops on any overflow, so three attempts at 72% that each
+       overflow leave no routed database, while the die bound admits a start near 70%.
+     - medium
+     - After the attempts at 72%, the start steps down by whole rows to the lowest figure
+       within the die bound, 69.88%, and the 72% stays listed as missed in the README.
+     - ``make e0_outline_check`` at 70% with its failing case, the four attempts at 72% in
+       run r18 (``e0/attempts``), and the README's open items.
+   * - E4
+     - Revision E0. "Every lane unit in its band" had no working means: fences over bands
+       stopped D0's placer (GPL-0303), and free placement pulls lane registers towards the
+       shared units.
+     - low
+     - Each SISO's recursion and each decision register stay in their band, and every other
+       lane register within 250 um of it, held by small regions where the first placement
+       leaves them out (``flow/lane_band_regions.tcl``).
+     - ``make e0_lane_bands`` and its failing case ``make test_e0_lane_bands``, with the
+       crossings beside C0's and D0's in run r18.
+   * - E5
+     - Revision E0. The 2.03 ns insertion aim does not follow from E0's die: a core 7% smaller
+       takes at most about 0.14 ns off C0's 2.414 ns.
+     - low
+     - Aim at about 2.3 ns at no more than C0's 14.7 mW of clock power.
+     - The clock figures beside C0's and D0's in the specification ("Clock tree of E0") and
+       run r18.
 
 The reading also went through the following without finding a fault: the four
 sequential passes never put two accesses on one memory port in a cycle and never read an
