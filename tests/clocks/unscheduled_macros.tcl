@@ -44,6 +44,28 @@ foreach master $masters {
         break
       }
     }
+    # Where repair buffered the read data, the first register behind the buffers
+    if {$flop_net eq ""} {
+      foreach output [get_pins -of_objects $macro -filter "direction == output"] {
+        foreach cell [all_fanout -from $output -endpoints_only -only_cells -flat] {
+          if {![get_property $cell is_sequential] || [get_property $cell is_macro]} {
+            continue
+          }
+          foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin is_clock]} {
+              set flop_net [get_nets -of_objects $pin]
+              break
+            }
+          }
+          if {$flop_net ne ""} {
+            break
+          }
+        }
+        if {$flop_net ne ""} {
+          break
+        }
+      }
+    }
     if {$flop_net eq ""} {
       error "no capture flop found for [get_full_name $macro]"
     }
