@@ -188,14 +188,15 @@ test_check_views_d0:
 	@echo "test_check_views_d0: PASS, C0's views fail D0's pin section"
 
 # Failing case of E0's own pin section: D0's views read against E0's section of the integration notes must fail on
-# the pin places, since D0's die is smaller.
+# the supply pins, which have 38 shapes each in D0, and 42 (VDD) and 46 (VSS) in E0.
 .PHONY: test_check_views_e0
 test_check_views_e0:
 	@mkdir -p $(VIEWS_TEST_DIR)
 	@if $(CHECK_VIEWS_LAYOUT) --views $(D0_VIEWS_DIR) $(VIEWS_PIN_SECTION_views_e0) > $(VIEWS_TEST_DIR)/d0_as_e0.log 2>&1; then \
 	  echo "test_check_views_e0: FAIL, D0's views passed E0's pin section"; exit 1; fi
 	@grep -E "^(FAIL|layout views:)" $(VIEWS_TEST_DIR)/d0_as_e0.log | head -4
-	@grep -q "^FAIL" $(VIEWS_TEST_DIR)/d0_as_e0.log || { echo "test_check_views_e0: FAIL, no difference was named"; exit 1; }
+	@grep -q "^FAIL LEF supply pin VDD has 38 shapes on TopMetal1, not 42 on TopMetal1" $(VIEWS_TEST_DIR)/d0_as_e0.log \
+	  || { echo "test_check_views_e0: FAIL, the supply pins were not named"; exit 1; }
 	@echo "test_check_views_e0: PASS, D0's views fail E0's pin section"
 
 # Views of the revisions and their checks, for a release; the layouts must be built first

@@ -77,10 +77,15 @@ def read_pin_tables(path, failures, revision=None):
                 rows += 1
         if rows != int(caption.group(3)):
             failures.append(f"{path}: table '{caption.group(1)}' lists {rows} pins, its caption {caption.group(3)}")
+    # Both supply nets with one count, or each with its own
     supply = re.search(r"``VDD`` and ``VSS`` each have one pin of (\d+) (\w+) shapes", text)
-    if not supply:
-        failures.append(f"{path}: no supply pin layer found under 'Supply'")
-    return pins, (supply.group(2), int(supply.group(1))) if supply else None
+    if supply:
+        return pins, (supply.group(2), {"VDD": int(supply.group(1)), "VSS": int(supply.group(1))})
+    supply = re.search(r"``VDD`` has one pin of (\d+) (\w+) shapes and ``VSS`` one of (\d+)", text)
+    if supply:
+        return pins, (supply.group(2), {"VDD": int(supply.group(1)), "VSS": int(supply.group(3))})
+    failures.append(f"{path}: no supply pin layer found under 'Supply'")
+    return pins, None
 
 
 def read_lef(path, failures):
@@ -156,9 +161,9 @@ def check_lef(path, expected, supply, failures):
         for name in ("VDD", "VSS"):
             shapes = pins.get(name, {}).get("shapes", [])
             layers = sorted({layer for layer, box in shapes})
-            if layers != [supply[0]] or len(shapes) != supply[1]:
+            if layers != [supply[0]] or len(shapes) != supply[1][name]:
                 failures.append(f"LEF supply pin {name} has {len(shapes)} shapes on {', '.join(layers) or 'no layer'}, "
-                                f"not {supply[1]} on {supply[0]}")
+                                f"not {supply[1][name]} on {supply[0]}")
     for layer in USED_LAYERS:
         if not obstructions.get(layer):
             failures.append(f"LEF has no obstruction on {layer}")
