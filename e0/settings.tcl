@@ -84,6 +84,11 @@ set macro_mouth_blockage {10.0 50}
 # density too. At 40 um and 50% one track stayed over.
 set observation_corner_blockage {60.0 60}
 
+# Power recovery
+# The routed layout drew 115.13 mW on the workload, 0.13 mW over the specification's 115 mW (run r18). The ECO stage
+# makes cells with spare setup slack smaller, keeping 0.1 ns of setup slack, before its hold repair.
+set eco_recover_power {100 0.1}
+
 # Routing
 # C0's layer adjustments, kept as a floor.
 set layer_adjustments {Metal2 0.4 Metal3 0.30 Metal4 0.1 Metal5 0.1}

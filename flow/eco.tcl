@@ -29,14 +29,21 @@ if {[file exists $::env(FLOW_DIR)/5_route_drc.rpt]} {
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d router markers" $setup_slack $hold_slack $markers]
 
 # Repair
-# Cells move and wires change only where setup fails, hold is below its margin or the router left markers.
-if {$setup_slack < 0 || $hold_slack < $eco_hold_margin || $markers > 0} {
+# Cells move and wires change only where setup fails, hold is below its margin or the router left markers, or where a
+# revision asks for power recovery (eco_recover_power {percent setup_margin}): cells on paths with slack to spare are
+# made smaller, keeping the given setup slack.
+set recover_power [info exists eco_recover_power]
+if {$setup_slack < 0 || $hold_slack < $eco_hold_margin || $markers > 0 || $recover_power} {
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin 0
+  }
+  if {$recover_power} {
+    lassign $eco_recover_power recover_percent recover_margin
+    repair_timing -recover_power $recover_percent -setup_margin $recover_margin
   }
   if {$hold_slack < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
