@@ -143,7 +143,10 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha256
 route: $(FLOW_DIR)/5_route.odb
 
 # ECO on the routed database: last setup, hold and router repairs, or none
-ECO_INPUTS := $(FLOW_SETTINGS) flow/eco.tcl flow/extract.tcl flow/rcx.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+# A revision may give the ECO stage settings of its own (ECO_SETTINGS), read after the others.
+ECO_SETTINGS ?=
+export ECO_SETTINGS
+ECO_INPUTS := $(FLOW_SETTINGS) $(ECO_SETTINGS) flow/eco.tcl flow/extract.tcl flow/rcx.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
               flow/settings/cts.tcl flow/settings/route.tcl $(LAYOUT_CONSTRAINTS) $(CORNER_VIEWS) $(PLATFORM_DIR)/setRC.tcl \
               $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/eco.sha256: $(ECO_INPUTS) FORCE

@@ -9,7 +9,7 @@ E0_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("e
 E0_FLOW = $(MAKE) --no-print-directory THREADS=$(E0_THREADS) SYNTH_DIR=$(E0_DIR)/synth FLOW_DIR=$(E0_DIR)/flow \
           RTL_FILES="$(E0_RTL_FILES)" FLOW_SETTINGS=$(E0_SETTINGS) PIN_ORDER_DEF=$(E0_PIN_ORDER) \
           FUNC_SDC=constraints/c0/func.sdc LAYOUT_SDC=constraints/c0/layout.sdc \
-          PNR_CTS_ARGS="$(C0_PNR_CTS_ARGS)" MACRO_SCHEDULE="$(E0_MACRO_SCHEDULE)"
+          PNR_CTS_ARGS="$(C0_PNR_CTS_ARGS)" MACRO_SCHEDULE="$(E0_MACRO_SCHEDULE)" ECO_SETTINGS=e0/eco.tcl
 
 # C0's window for the 512-word SRAMs' lead over their capture flops
 E0_MACRO_SCHEDULE = $(C0_MACRO_SCHEDULE)

@@ -4,6 +4,9 @@ source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+if {[info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne ""} {
+  source $::env(ECO_SETTINGS)
+}
 source flow/corners.tcl
 source flow/reports.tcl
 source flow/extract.tcl
