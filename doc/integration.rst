@@ -717,15 +717,189 @@ The reach is the distance from the group to the centroid of the flops it serves,
 specification's 60 um. Both inner groups stand 36 to 38 um off, where the rows by their
 recursions were full.
 
+Revision E0
+-----------
+
+E0 is C0 in a smaller die, for a chip floorplan whose slot for the three-lane receiver is at
+most 5.23 mm2. Its function, its three lanes, its decode schedule, its ``clk`` at 7.2 ns,
+its port list and its port budgets are C0's, and it has fifteen macros, five a lane. Its die
+is its own. Every signal pin is on A0's edge and in A0's order along that edge, so the chip's
+buses to the block keep their pattern, but the places change with the die. Sign-off's frozen
+check holds E0 to A0's final layout at the pin order and the ports (run record r19). What
+changes for the chip:
+
+- The die, the pin places and the supply pins, below.
+- The ID register reads 0x43504D43 (revision field 4, lane field 3). Nothing else visible at
+  the ports changes.
+- The clock insertion delay, the power and the spare groups, below.
+
+Outline and pins of E0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 2,794.56 by 1,871.10 um (5.23 mm2), with its origin at the lower left corner and
+the core inset by A0's margins, 11.52 um on the west and east and 11.34 um on the south and
+north. The layers are A0's: signals on Metal1 to Metal5, the power grid on Metal5 and
+TopMetal1, nothing on TopMetal2. Each pin is a shape 0.2 um wide that reaches 0.72 um into
+the die, on Metal3 on the west and east edges and on Metal2 on the south and north edges,
+as in A0. The steps between neighbouring pins are A0's. The sample and decoded-output pins
+are centred on the die's middle height, in lane 1's band. The register pins keep A0's
+distance from the south-west corner. On the north edge the test pins keep A0's distance from
+the north-east corner, with the two wide gaps between their groups narrowed so that they fit
+east of the observation buffers.
+
+Pins of E0
+~~~~~~~~~~
+
+The tables were written by ``scripts/pin_table.py`` from E0's DEF, and give each pin's
+centre along its edge from the die's lower left corner.
+
+Samples, west edge (26 pins):
+
+==========  ======  ======  =================
+port        dir     layer   y (um)
+==========  ======  ======  =================
+rst_n       input   Metal3  622.86
+clk         input   Metal3  623.70
+smp_sob     input   Metal3  858.90
+smp_valid   input   Metal3  862.26
+smp_eob     input   Metal3  863.10
+smp_ready   output  Metal3  871.50
+smp_i[9:0]  input   Metal3  881.58 to 1015.98
+smp_q[9:0]  input   Metal3  894.18 to 1023.54
+==========  ======  ======  =================
+
+Decoded output, east edge (59 pins):
+
+==============  ======  ======  ================
+port            dir     layer   y (um)
+==============  ======  ======  ================
+dec_desc[23:0]  output  Metal3  896.28 to 948.36
+dec_data[31:0]  output  Metal3  908.88 to 980.28
+dec_valid       output  Metal3  914.76
+dec_ready       input   Metal3  917.28
+dec_last        output  Metal3  918.12
+==============  ======  ======  ================
+
+Register port, south edge (77 pins):
+
+===============  ======  ======  ================
+port             dir     layer   x (um)
+===============  ======  ======  ================
+reg_wdata[31:0]  input   Metal2  54.24 to 190.56
+reg_rdata[31:0]  output  Metal2  99.36 to 195.36
+reg_clk          input   Metal2  137.76
+reg_addr[7:0]    input   Metal2  142.56 to 156.00
+reg_we           input   Metal2  146.40
+reg_req          input   Metal2  167.52
+reg_rst_n        input   Metal2  170.40
+reg_ack          output  Metal2  173.28
+===============  ======  ======  ================
+
+Test, north edge (34 pins):
+
+================  ======  ======  ====================
+port              dir     layer   x (um)
+================  ======  ======  ====================
+scan_en           input   Metal2  1,920.96
+test_mode         input   Metal2  1,921.92
+scan_in[15,9:1]   input   Metal2  1,922.88 to 1,931.52
+scan_out[15:0]    output  Metal2  2,335.68 to 2,354.88
+scan_in[14:10,0]  input   Metal2  2,777.76 to 2,782.56
+================  ======  ======  ====================
+
+Supply of E0
+~~~~~~~~~~~~
+
+``VDD`` has one pin of 42 TopMetal1 shapes and ``VSS`` one of 46, 2.2 um wide (one ``VSS``
+edge piece 1.64 um) and running north to south, at C0's pitch of 75.6 um. Of these, 36
+``VDD`` straps run over the full core height from x = 62.92 to 2,708.92 um, and 37 ``VSS``
+straps from x = 25.12 to 2,746.72 um; the others are shorter pieces between the macros'
+grids (``VDD`` at x = 1,057.10 and 1,109.54 um, ``VSS`` at 1,061.66, 1,114.10 and
+1,871.06 um). The chip's TopMetal2 straps should drop vias onto every full strap of both
+nets, as for A0.
+
+Power and supply of E0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The workload is C0's six bursts, two a lane, at 7.2 ns.
+
+=================================  ================  ================
+figure, typical corner, workload   C0 (run r15)      E0 (run r18)
+=================================  ================  ================
+``clk`` period                     7.2 ns            7.2 ns
+power                              110.9 mW          115.0 mW
+energy of the workload run         29,451 nJ         30,546 nJ
+current per rail at 1.2 V          92 mA             96 mA
+static drop, VDD                   0.148% (1.78 mV)  0.098% (1.18 mV)
+static drop, VSS                   0.080% (0.96 mV)  0.099% (1.18 mV)
+=================================  ================  ================
+
+The currents are the power over the 1.2 V supply, and the drops come from sign-off's static
+analysis of E0's recording run, with the supplies fed over the TopMetal1 pins. The block's
+share of the 3% a rail is 1% (see "Supply"). E0's energy is 0.15% over the specification's
+30,500 nJ, which stays open (specification, "Power of E0").
+
+Clock insertion delay of E0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E0's tree is longer than C0's, so the chip's tree must reach E0's ``clk`` pin earlier than
+C0's by the difference. The nine 512-word SRAMs are clocked about 0.6 ns before their capture
+flops on purpose, as in C0.
+
+=======  ======  ===============  ===============
+clock    corner  C0 (ns)          E0 (ns)
+=======  ======  ===============  ===============
+clk      slow    2.414            2.651
+clk      typ     1.568            1.696
+clk      fast    1.089            1.155
+reg_clk  slow    0.336            0.329
+reg_clk  typ     0.216            0.213
+reg_clk  fast    0.149            0.150
+=======  ======  ===============  ===============
+
+The figures are the means that E0's SDC views give in their headers (``make views_e0``). Its
+port registers are at most 103 ps (slow) and 62 ps (fast) from the mean of ``clk`` and 3 ps
+from that of ``reg_clk`` (``make e0_layout_checks``), against the limit of 300 ps. The sample
+and decoded-output registers stand within 78 um of their pins.
+
+Spare cells of E0
+~~~~~~~~~~~~~~~~~
+
+E0 has 4,323 spare cells in 131 groups, 2.39% of its cell area (``make e0_spare_check``),
+with C0's groups: one at each lane's inner recursion, one at its outer recursion and one at
+its decision register, each with its two spare scan flops on the clock gate of the unit
+beside it, and a grid whose flops hang on the gate of the nearest lane unit. Unlike C0's,
+eight of the nine anchored groups stand farther from their flops than the specification's
+60 um, because the placement regions that hold those flops in E0 keep other cells out
+(specification, "Floorplan of E0").
+
+======================  =================  ===============================  ==========
+group                   place x, y (um)    spare flops on                   reach (um)
+======================  =================  ===============================  ==========
+spare_acs_lane0         1,842, 1,707       lane 0 inner SISO gate           140.0
+spare_acs_outer_lane0   2,563, 1,694       lane 0 outer SISO gate           79.9
+spare_decision_lane0    2,619, 1,491       lane 0 decision register gate    136.9
+spare_acs_lane1         2,599, 1,138       lane 1 inner SISO gate           77.7
+spare_acs_outer_lane1   1,890, 1,119       lane 1 outer SISO gate           142.9
+spare_decision_lane1    2,453, 627         lane 1 decision register gate    116.0
+spare_acs_lane2         1,894, 490         lane 2 inner SISO gate           139.3
+spare_acs_outer_lane2   2,606, 285         lane 2 outer SISO gate           11.5
+spare_decision_lane2    2,570, 475         lane 2 decision register gate    145.3
+======================  =================  ===============================  ==========
+
+The place is the mean of the group's cells' origins, and the reach the distance from the
+group to the centroid of the flops it serves.
+
 Hand-off views
 --------------
 
 ``make views`` writes A0's views to ``build/views`` from the layout in ``build/flow``,
 ``make views_a1`` writes A1's to ``build/views_a1``, ``make views_a2`` A2's to
 ``build/views_a2``, ``make views_b0`` B0's to ``build/views_b0``, ``make views_c0`` C0's to
-``build/views_c0`` and ``make views_d0`` D0's to ``build/views_d0``. The views are written
-from a layout as it stands, so the layout must be built first (``make gds``,
-``make a1 a1_gds``, ``make a2 a2_gds``, ``make b0_gds``, ``make c0_gds``, ``make d0_gds``).
+``build/views_c0``, ``make views_d0`` D0's to ``build/views_d0`` and ``make views_e0``
+E0's to ``build/views_e0``. The views are written from a layout as it stands, so the layout
+must be built first (``make gds``, ``make a1 a1_gds``, ``make a2 a2_gds``, ``make b0_gds``,
+``make c0_gds``, ``make d0_gds``, ``make e0_gds``).
 Each folder has the same files.
 
 .. list-table::

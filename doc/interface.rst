@@ -190,7 +190,7 @@ addr     name          type  contents (reset value)
 =======  ============  ====  ==========================================================
 0x00     ID            RO    31:8 0x43504D ('CPM'), 7:4 revision, 3:0 LANES; 0x43504D03 in
                              A0, A1 and A2, 0x43504D13 in B0, 0x43504D23 in C0,
-                             0x43504D32 in D0
+                             0x43504D32 in D0, 0x43504D43 in E0
 0x01     CONTROL       RW    3:0 iterations (8), 4 start parity (0), 11:8 observation
                              shift (8); staging
 0x02     PERMUTATION   RW    8:0 f1 (31), 24:16 f2 (64); staging
@@ -202,7 +202,7 @@ addr     name          type  contents (reset value)
                              active copy in the cycle after the access; reads as 0
 0x09     STATUS        RO    LANES-1:0 lane busy (until its last word has left the
                              port), 16 a burst is open at the input; bits 2:0 in A0 to
-                             C0, bits 1:0 in D0, where bit 2 reads 0
+                             C0 and E0, bits 1:0 in D0, where bit 2 reads 0
 0x0A     BURSTS_IN     RO    bursts started, modulo 2^32 (0)
 0x0B     BURSTS_OUT    RO    bursts whose last word has left (0)
 0x0C     ERRORS        RO    bursts with the error flag (0)
@@ -212,9 +212,10 @@ addr     name          type  contents (reset value)
 0x14-17  TAPS_ACT      RO    active copies of TAPS0_LO to TAPS1_HI
 =======  ============  ====  ==========================================================
 
-The revision field is 0 in A0, A1 and A2, 1 in B0, 2 in C0 and 3 in D0, and the lane field
-is 3 in A0 to C0 and 2 in D0. From B0 on each revision bit comes from a tie cell of its own,
-so that a metal-only respin can give it another value. C0 and D0 run ``clk`` at 7.2 ns, and
+The revision field is 0 in A0, A1 and A2, 1 in B0, 2 in C0, 3 in D0 and 4 in E0, and the
+lane field is 3 in A0 to C0 and in E0, and 2 in D0. From B0 on each revision bit comes from a
+tie cell of its own, so that a metal-only respin can give it another value. C0, D0 and E0
+run ``clk`` at 7.2 ns, and
 every interface of this description keeps its protocol and its port budgets in
 nanoseconds.
 

@@ -1950,3 +1950,249 @@ each with a failing case that it must fail:
   check, while the testbench alone passes it.
 
 As for C0, the token rule is watched in simulation and not proved at the lane level.
+
+Revision E0
+-----------
+
+E0 is C0 in a smaller die: the chip's floorplan has a slot of at most 5.23 mm2 for the
+three-lane receiver, against C0's 5.884 mm2. Its function in every lane, its three lanes, its
+decode schedule and turnaround, ``clk`` at 7.2 ns with C0's uncertainties and port budgets in
+both modes, and its port list are C0's. Every pin stays on A0's edge and in A0's order along
+it, and the ID register reads 0x43504D43 (revision field 4, lane field 3). The plan derived
+its outline from E0's own netlist at 72% starting utilization instead of 62%. That outline
+was laid out with four plans, each of which left one or two gcells over the router's adjusted
+capacity after the clock tree, so the start stepped down by whole rows to 69.88%, the
+lowest figure whose die stays within the bound (see "Floorplan of E0").
+
+E0's RTL in ``e0/rtl`` is a full copy of C0's RTL. It differs in two tie cells of the ID
+register: ``u_cfg.u_revision_tie_1`` is a low tie and ``u_cfg.u_revision_tie_2`` a high tie,
+so the revision field reads 4. ``e0/e0.mk`` builds E0 with the project's flow, the settings
+in ``e0/settings.tcl``, C0's constraints and A0's pin order, and ``signoff/cpm_rx_e0.toml``
+signs it off against A0's pin order and ports.
+
+Floorplan of E0
+~~~~~~~~~~~~~~~
+
+The outline comes from E0's netlist at its first synthesis, 114,684 cells, by A0's
+derivation (see "Floorplan"). With every flop at its scan size the cells take 1,999,436 um2,
+and 2% more for spare cells gives 2,039,425 um2. The fifteen macros take 1,540,280 um2, so
+72% asks for 4,971,812 um2 of core. At 3:2 that is 1,820.6 um high, 481.6 rows of 3.78 um;
+three bands of whole rows give 483 rows (1,825.74 um, 161 rows a band), and the width is
+then rounded to whole sites of 0.48 um: 2,723.04 um, 5,673 sites. That core is 72.00% full
+at the start, and with A0's margins its die is 2,746.08 by 1,848.42 um, 5,075,909 um2.
+
+Four layouts of that outline (run r18) each stopped before detailed routing, because the
+global route after the clock tree left gcells over the adjusted capacity, one or two tracks
+of Metal2 or Metal3 in each, all with free tracks behind the layer adjustments:
+
+===================================  =========  ==============  ==================================
+plan at 72%                          setup at   gcells over     where
+                                     the tree   after the tree
+===================================  =========  ==============  ==================================
+1, C0's plan                         +0.242 ns  1 (Metal2)      gap between lane 1's metric and
+                                                                ``llr_io`` stores
+2, lane bands, edge flops, mouths    +0.146 ns  2 (Metal3)      lane 1's decision register box
+                                                                under lane 0's ``llr_io``; lane
+                                                                0's obs1 mouth
+3, as 2, boxes at 0.45, mouths 15    +0.071 ns  6 (Metal3)      east ends of the LLR rows
+um
+4, as 2, placement for routability   -0.095 ns  2 (Metal3)      east ends of lane 0's LLR row and
+                                                                lane 1's band
+===================================  =========  ==============  ==================================
+
+Each crowded place is where the east strip meets the band boundaries and the LLR rows' east
+ends: the decision registers, the outer SISOs, lane 1's inner SISO, the output unit and the
+decoded-output registers all stand in the strip east of the rows, 443 um wide at 72%
+against C0's 592 um. As the specification's rule on overflow asks (design review E3), the
+start then steps down by whole rows to the lowest figure whose die stays within
+5,230,000 um2: three bands of 163 rows (1,848.42 um) and the widest core in whole sites that
+the bound then allows, 2,771.52 um (5,774 sites). The core is 5,122,933 um2 and 69.88% full
+at the start, and with A0's margins the die is 2,794.56 by 1,871.10 um, 5,228,900 um2, under
+the bound by 1,100 um2. The extra 48 um of width all go to the east strip (491 um).
+``make e0_outline_check`` holds the floorplan to this: the netlist's cells with the spare
+share and the macros must fill E0's ``start_utilization`` of 70% within 0.2%, in lane bands
+of whole rows, and ``make test_e0_outline_check`` builds the floorplan 5% wider, which must
+fail. The project's floorplan check reads the same figure from E0's settings.
+
+The bands are 616.14 um high, lane 0 north, with C0's structure: the observation buffers in
+a row on each band's north side (R0) and the LLR and metric stores in a row on its south side
+(MX), pins facing the band, neighbouring rows back to back, 10 um halos and 30 um gaps. The
+observation row starts 300 um into the core and the LLR and metric row 330 um further east,
+which leaves a west strip of 300 um for the sample flops, the dispatcher centred on the
+sample pins and the three filters, and an east strip of 491 um for the decision registers,
+the outer SISOs, the output unit and the decoded-output registers. The channel between a
+band's rows is about 265 um high (C0: about 295).
+
+E0 adds four means to C0's placement, each set in ``e0/settings.tcl`` and taken by the flow
+only where a revision's settings name it, so that A0 to D0 build as before:
+
+- Lane bands (``flow/lane_band_regions.tcl``). After the first global placement, a decision
+  register with any register outside its band is held in a box fitted to its 512 registers
+  at 0.65, inside the band, where macros, halos and the other regions leave room. A
+  recursion's metric registers outside the band are held in a slice of the band 30 um wide
+  and its full height, clear of the SISO control boxes, so that the add-compare-select logic
+  can stand around them. The registers of lane control, the SISOs and the filters that lie
+  more than 150 um outside the band are held in a box at the nearest free place inside it,
+  after the first global placement and again after the second. The SISO control boxes stay
+  inside their band. The placer keeps a region's area for its members, so regions over
+  whole bands stop it (run r16); these boxes take 2 to 4% of the core.
+- Edge flops (``flow/edge_flops.tcl``). Every register on a sample or decoded-output port's
+  net is placed before global placement at the core edge, 4 um inside it, in the row within
+  four rows of its pin where it lands nearest, and stays fixed there through the flow.
+  Released after placement, timing repair moved decoded-output registers up to 171 um from
+  their pins towards the decision registers (run r18).
+- Mouths (``flow/macros.tcl``). Each macro keeps at most half the cell density for 10 um in
+  front of its pin edge, beyond its halo, so that fewer pins crowd the wires that leave it.
+- West ends of the observation rows. The 40 um west of each observation row's halo keep at
+  most half the cell density, where the wires from the west strip turn into the band and
+  Metal3 stood over capacity at 72% and at 70% (run r18).
+
+The placed and routed layout is in ``doc/e0_units.png`` (worst setup and hold paths ringed),
+``doc/e0_layout.png`` and ``doc/e0_congestion.png``, the congestion at global route of the
+clocked layout. Every SISO's recursion and every decision register stands in its own band,
+and no other lane register more than 250 um outside its band (``make e0_lane_bands``, with
+its failing case): 663 of 18,369 named lane cells lie outside their band, against 2,061 in C0
+and 493 of 12,246 in D0. Each sample and decoded-output register stands at most 78 um from
+its pin (``make e0_edge_flops``, with its failing case), against up to 324 um in D0 and
+1,234 um in C0; ``smp_valid`` and ``dec_ready`` meet logic before any register.
+
+The spare groups are not where the specification asks. E0 has 4,323 spare cells in 131
+groups, 2.39% of its cell area, but the groups at the recursions and the decision registers
+stand 78 to 145 um from the flops they serve, against the limit of 60 um; only lane 2's
+outer group is within it (11.5 um). Each group is placed at the centroid of its flops, which
+lies in a SISO control box or a decision register box, and the placer keeps those regions for
+their own registers, so the group is pushed out past the box and the full rows around it.
+Letting each group join the region that holds its point put the groups in reach, but each
+such layout left one Metal3 track over capacity or stopped legalization short of sites (run
+r18). ``make e0_spare_check`` fails, and it is listed open in the README.
+
+The power grid keeps C0's layers, widths and pitches. Sign-off's static analysis reads
+0.098% on VDD (1.18 mV) and 0.099% on VSS (1.18 mV) at about 96 mA a rail (run r18).
+
+Clock tree of E0
+~~~~~~~~~~~~~~~~
+
+The tree, its gates and the SRAM schedule are C0's (see "Clock schedule of the 512-word
+SRAMs"), built by the tree script with a request of 0.55 ns, and the clock check measures
+the leads with C0's window and its failing case. Figures from the routed layouts (run r15 for
+C0, r17 for D0, r18 for E0):
+
+==============================  ================  ================  ================
+item                            C0                D0                E0
+==============================  ================  ================  ================
+clock gates                     21                15                21
+tree buffers and inverters      3,155             2,226             3,142
+clock wire (mm)                 382               261               370
+``clk`` mean insertion, slow    2.414 ns          1.945 ns          2.651 ns
+``clk`` mean insertion, fast    1.089 ns          0.909 ns          1.155 ns
+registers' spread, slow         0.69 ns           0.61 ns           0.72 ns
+SRAM leads, slow                0.41 to 0.61 ns   0.48 to 0.55 ns   0.56 to 0.65 ns
+SRAM leads, fast                0.21 to 0.27 ns   0.21 to 0.25 ns   0.26 to 0.29 ns
+port registers from the mean    65 ps             51 ps             103 ps
+clock tree power                14.73 mW          10.55 mW          17.04 mW
+==============================  ================  ================  ================
+
+The mean insertion misses the aim of about 2.3 ns by 0.35 ns and is 0.24 ns over C0's,
+though the tree has slightly fewer buffers and less wire, and the tree draws 17.04 mW on the
+workload against C0's 14.73 mW and the aim of at most 14.7 mW (design review E5): 2.32 mW in
+the root, 7.18 mW in the branches below the gates, 7.46 mW in the leaf buffers and 0.08 mW
+in the gates (``scripts/power_table.py`` on the sign-off power run, run r18). The gates stand
+where C0's do, at their units' branch points, but the regions that hold the decision
+registers, the lane controls' stragglers and the SISO control boxes keep each gate's leaves
+in blocks apart from the logic around them, and at 70% the leaves lie in fuller rows. The
+tree balances the flops to the SRAMs' arrival plus their lead, which in E0 sits nearer the
+window's middle (smallest lead 0.555 ns, 155 ps inside the window, against 11 ps in C0). The
+port registers stand 103 ps from the mean at the slow corner and 62 ps at the fast one,
+within 300 ps. A tree of less power was not tried, and is listed open.
+
+Timing of E0
+~~~~~~~~~~~~
+
+``make e0_timing_table`` groups the endpoints under 0.3 ns by class of path, on the placed
+database with ideal clocks and on the routed one with its parasitics (setup at the slow
+corner, hold at the fast corner, functional mode). As in C0 and D0 only the 512-word reads
+and two decoded-output paths fail at placement, before the SRAM schedule's lead. The
+add-compare-select loops keep one trellis step a cycle on 8-bit modulo metrics, with no added
+stage and no gate inside them; after routing and the ECO stage's power recovery, which
+keeps 0.05 ns of setup slack, the inner loop is the tightest class at +0.071 ns (71
+endpoints), where D0 and C0 kept over 0.3 ns. Sign-off reads +0.072 ns of setup and
++0.112 ns of hold in both modes (run r18).
+
+==================  =======================  ====================
+class               placed, ideal clocks     routed
+==================  =======================  ====================
+metric reads        -0.152 ns, 192           +0.194 ns, 97
+LLR reads           -0.084 ns, 96            +0.216 ns, 55
+decoded output      -0.071 ns, 5             +0.102 ns, 18
+outer ACS loop      +0.125 ns, 3             +0.074 ns, 6
+inner ACS loop      +0.238 ns, 8             +0.071 ns, 71
+filters (other)     +0.273 ns, 1             +0.077 ns, 30
+inner metrics       over 0.3 ns              +0.088 ns, 24
+lane control        over 0.3 ns              +0.102 ns, 16
+token fan-out       over 0.3 ns              +0.135 ns, 11
+observation reads   over 0.3 ns              +0.164 ns, 4
+every other class   over 0.3 ns              over 0.3 ns
+==================  =======================  ====================
+
+Hold is met at the fast corner in both modes: the tightest class after routing is the
+decoded output at +0.094 ns. The hold repair left 1,896 hold buffers and delay cells
+(20,423 um2, 0.9% of the cell area), against C0's 1,655 (19,840 um2).
+
+Power of E0
+~~~~~~~~~~~
+
+Sign-off holds E0 to at most 115 mW and 30,500 nJ on the sustained workload at the typical
+corner at 7.2 ns, C0's six bursts (the power run covers 265,633 ns). ``python3
+scripts/power_table.py`` on C0's and E0's sign-off power runs gives, in mW:
+
+====================  ======  ======  ======
+unit or class         C0      E0      change
+====================  ======  ======  ======
+inner SISO            44.62   46.58   +1.96
+outer SISO            18.16   18.23   +0.07
+metric store          23.53   23.98   +0.45
+decision register     4.86    5.52    +0.66
+lane control          2.41    2.81    +0.40
+filter                3.28    3.32    +0.04
+top units             4.20    4.55    +0.35
+total (sign-off)      110.87  114.99  +4.12
+====================  ======  ======  ======
+
+Of E0's total, the clock tree takes 17.04 mW (C0: 14.73). The layout as routed drew
+115.13 mW; the ECO stage's power recovery, which makes cells with spare setup slack
+smaller, brought it to 115.003 mW keeping 0.1 ns of slack and to 114.993 mW keeping
+0.05 ns (run r18), so ``power_mw`` is met. The workload's energy is 30,546 nJ against the
+bound of 30,500 nJ, which is 115 mW over the workload rounded down and so asks for
+114.83 mW: it is missed by 0.15% and listed in ``signoff/pending`` with its cause, the
+tree's 2.3 mW over C0's and the denser lanes' 3.1 mW.
+
+Bench and gate activity of E0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E0's bench is C0's with a patch of its own (``e0/tb.patch``), which sets the expected ID to
+0x43504D43 and changes nothing else. All twelve runs pass at 7.2 ns, and the workload gives
+16,681 lane cycles, 120.1 us, as in C0. E0's gates, their enables and their turnarounds
+are C0's, so ``make e0_gate_check`` runs E0's own copy of the check
+(``tests/pins/cpm_rx_e0_gates_tb.sv``, with ``tests/pins/e0_gate_bounds.svh``, equal to C0's
+bounds while E0 keeps C0's turnaround) on E0's RTL in all twelve runs. In the workload each
+inner gate is open for exactly 16,720 cycles and each outer gate for 16,640, two bursts a
+lane, as in C0. ``make test_e0_gate_check`` applies C0's five faults (``c0/faults``) to
+E0's RTL, and each must fail its run with a message that names the gate: lane 1's inner
+gate held open (the bench alone passes it), lane 0's decision gate held shut, lane 2's
+decision gate open during a core reset, lane 0's filter gate open in the cycle of each
+burst complete, and the settings gate open in register reads. Coverage reaches the same
+points as C0's.
+
+Mutants of E0
+~~~~~~~~~~~~~
+
+Sign-off's mutant check on E0's RTL, run before the layout, catches 28 of 30 mutants and 20
+of 20 of the control logic. The two survivors are C0's: the inner SISO's ``stage_valid[7]``
+stuck at 1 in ``pass_done``, proved equal under the lane's token rule
+(``make e0_pass_done_proof``, with its failing case), and lane 2's outer ``stage_valid``
+left out of its reset, caught at the SRAM pins by E0's access check
+(``tests/pins/cpm_rx_e0_writes_tb.sv``, ``make e0_write_check`` and its failing case).
+``make e0_survivor_checks`` also runs D0's checks of the skip flag and of ``llr_oi``'s
+write clock on E0's RTL, each with its failing case, since E0's draw could have held them.
+As for C0, the token rule is watched in simulation (50,160 inner clock edges of the
+workload run) and not proved at the lane level.

@@ -190,6 +190,26 @@ diagnosis and what followed.
      - 0
      - 0 (DRC and LVS pass)
      - 1.534 mm2 of cells, 4.01 mm2 die, 78.9 mW on the workload
+   * - :doc:`r18_e0_layout`
+     - 304061d to 73e5dc4 (E0)
+     - E0 at 72% (four plans, each stopped before detailed routing) and at 69.88% to GDS,
+       and a recording sign-off run
+     - +0.072
+     - 0
+     - +0.112 (fast, both modes)
+     - 0 at 69.88%; 1 to 6 gcells in each plan at 72%
+     - 0 router violations
+     - 2.224 mm2 of cells, 5.23 mm2 die, 114.99 mW and 30,546 nJ on the workload (over
+       30,500 nJ)
+   * - :doc:`r19_release_5_0`
+     - 71aa64e (E0)
+     - E0 release sign-off from a clean checkout, SIGNOFF FAIL on the open energy goal alone (30 passed)
+     - +0.072
+     - 0
+     - +0.112 (fast, both modes)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 2.224 mm2 of cells, 5.23 mm2 die, 114.99 mW and 30,546 nJ on the workload
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each revision,
 written by ``signoff run ... --record``. ``spare_cells.csv`` holds the spare cells of each
