@@ -116,3 +116,8 @@ c0_timing_table: b0_gds
 .PHONY: function_c0
 function_c0: c0_tb
 	signoff run signoff/cpm_rx_c0.toml --only lock,design,bench,coverage,mutants -j $(C0_THREADS) --out $(BUILD)/signoff/function_c0
+
+# C0's clock tree cell by cell (scripts/clock_tree_levels.py)
+.PHONY: c0_clock_tree_levels
+c0_clock_tree_levels: c0_gds
+	$(C0_FLOW) clock_tree_levels

@@ -108,3 +108,8 @@ signoff_d0: d0_rtl_checks d0_gate_check test_d0_gate_check d0_survivor_checks d0
 d0_pictures: d0_gds
 	$(D0_FLOW) unit_picture PICTURE_DIR=$(D0_DIR)/pictures UNIT_PICTURE=doc/d0_units.png
 	cp $(D0_DIR)/flow/routed.png doc/d0_layout.png
+
+# D0's clock tree cell by cell (scripts/clock_tree_levels.py)
+.PHONY: d0_clock_tree_levels
+d0_clock_tree_levels: d0_gds
+	$(D0_FLOW) clock_tree_levels

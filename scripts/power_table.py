@@ -175,9 +175,13 @@ def read_instances(path):
             if needed not in column:
                 sys.exit(f"power_table: {path} has no column {needed}")
         power = {}
+        split = "internal_w" in column and "switching_w" in column
         for line in text:
             fields = line.rstrip("\n").split("\t")
-            power[fields[column["instance"]]] = (fields[column["cell"]], float(fields[column["total_w"]]))
+            total = float(fields[column["total_w"]])
+            internal = float(fields[column["internal_w"]]) if split else total
+            switching = float(fields[column["switching_w"]]) if split else 0.0
+            power[fields[column["instance"]]] = (fields[column["cell"]], total, internal, switching)
     return power
 
 
@@ -387,8 +391,10 @@ def power_by_unit(run, args):
 
     energy = {}
     table = defaultdict(lambda: defaultdict(float))
+    # Internal and switching power by (unit, lane) and class; leakage goes with the internal power
+    split = defaultdict(lambda: defaultdict(lambda: [0.0, 0.0]))
     levels = defaultdict(lambda: [0, 0.0, 0.0])
-    for name, (cell, total) in power.items():
+    for name, (cell, total, internal, switching) in power.items():
         if total == 0.0 and name not in instances:
             continue
         shares = design.share.get(name) or (named_unit(name) and {named_unit(name): 1.0}) or {("other", "top"): 1.0}
@@ -400,8 +406,12 @@ def power_by_unit(run, args):
             pin = energy[cell][0 if args.liberty_energy else 1] * 1e-12 * cycles_per_second
             parts["flop clock pins"] = min(pin, total)
             parts["flop data"] = total - parts["flop clock pins"]
+            clock_internal = min(parts["flop clock pins"], total - switching)
+            halves = {"flop clock pins": (clock_internal, parts["flop clock pins"] - clock_internal),
+                      "flop data": (total - switching - clock_internal, switching - (parts["flop clock pins"] - clock_internal))}
         else:
             parts[class_of(name, cell, design)] = total
+            halves = {class_of(name, cell, design): (total - switching, switching)}
         if name in design.level:
             if design.kinds.get(cell) == "gate":
                 clock = "gate"
@@ -414,6 +424,10 @@ def power_by_unit(run, args):
         for key, share in shares.items():
             for kind, value in parts.items():
                 table[key][kind] += value * share * 1e3
+            for kind, (inside, switched) in halves.items():
+                split[key][kind][0] += inside * share * 1e3
+                split[key][kind][1] += switched * share * 1e3
+    power_by_unit.split = split
     return table, levels, report, energy
 
 
@@ -457,6 +471,26 @@ def class_table(table, report):
     return text + f"\n\nSign-off: {report['power_mw']:.2f} mW in all, {report['clock_power_mw']:.2f} clock, " \
                   f"{report['sequential_power_mw']:.2f} sequential, {report['macro_power_mw']:.2f} macro, " \
                   f"{report['combinational_power_mw']:.2f} combinational."
+
+
+def split_table(split):
+    """Internal and switching power by class, and by lane, in mW."""
+    rows = []
+    sums = [0.0, 0.0]
+    for kind in CLASSES:
+        inside = sum(parts[kind][0] for parts in split.values() if kind in parts)
+        switched = sum(parts[kind][1] for parts in split.values() if kind in parts)
+        sums[0] += inside
+        sums[1] += switched
+        rows.append([kind, f"{inside:.2f}", f"{switched:.2f}", f"{inside + switched:.2f}"])
+    rows.append(None)
+    for lane in sorted({lane for _, lane in split}, key=lambda lane: (lane == "top", lane)):
+        inside = sum(value[0] for (unit, key_lane), parts in split.items() if key_lane == lane for value in parts.values())
+        switched = sum(value[1] for (unit, key_lane), parts in split.items() if key_lane == lane for value in parts.values())
+        rows.append([f"lane {lane}" if lane != "top" else "top", f"{inside:.2f}", f"{switched:.2f}", f"{inside + switched:.2f}"])
+    rows.append(None)
+    rows.append(["total", f"{sums[0]:.2f}", f"{sums[1]:.2f}", f"{sums[0] + sums[1]:.2f}"])
+    return rst_table(["class or lane", "internal", "switching", "total"], rows)
 
 
 def unit_totals(table):
@@ -520,6 +554,8 @@ def main():
     print(unit_table(table))
     print("\nPower by unit, lane and class in mW\n")
     print(class_table(table, report))
+    print("\nInternal and switching power by class and by lane in mW (leakage with the internal)\n")
+    print(split_table(power_by_unit.split))
     print("\nClock tree by level\n")
     print(level_table(levels))
     print("\nFlop clock pins, pJ a cycle in the held states (Liberty, sign-off timer)\n")
@@ -531,6 +567,8 @@ def main():
         print(unit_table(after))
         print("\nPower by unit, lane and class in mW\n")
         print(class_table(after, after_report))
+        print("\nInternal and switching power by class and by lane in mW (leakage with the internal)\n")
+        print(split_table(power_by_unit.split))
         print("\nClock tree by level\n")
         print(level_table(after_levels))
         print("\nBefore and after, by unit and by class, in mW\n")
