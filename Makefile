@@ -58,7 +58,7 @@ export PIN_REFERENCE_DEF
 PIN_ORDER_DEF ?=
 export PIN_ORDER_DEF
 
-.PHONY: all synth floorplan place cts route eco gds views check_spares test_check_spares check_clocks test_check_clocks test_check_clock_schedule signoff_timing signoff check_floorplan test_check_floorplan early equivalence clean FORCE
+.PHONY: all synth floorplan place cts route eco gds views check_spares test_check_spares check_clocks clock_tree_levels test_check_clocks test_check_clock_schedule signoff_timing signoff check_floorplan test_check_floorplan early equivalence clean FORCE
 all: place
 
 # Content hashes
@@ -93,7 +93,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 # Placement: global placement, scan stitching, repair, detailed placement, placed timing
-PLACE_INPUTS := $(FLOW_SETTINGS) flow/place.tcl flow/siso_control.tcl flow/lane_band_regions.tcl flow/edge_flops.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/scan.tcl flow/libraries.tcl flow/pictures.tcl \
+PLACE_INPUTS := $(FLOW_SETTINGS) flow/place.tcl flow/siso_control.tcl flow/lane_band_regions.tcl flow/edge_flops.tcl flow/read_flops.tcl flow/lane_band_pull.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/scan.tcl flow/libraries.tcl flow/pictures.tcl \
                 $(FUNC_SDC) $(KIT_VIEWS) $(PLATFORM_DIR)/setRC.tcl $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/place.sha256: $(PLACE_INPUTS) FORCE
 	$(call input_hash,$(PNR_VERSION))
@@ -119,7 +119,7 @@ groute_probe: $(PROBE_ODB) flow/groute_probe.tcl
 # Clock tree: spare cells, tree, setup and hold repair at both corners
 CORNER_VIEWS := $(KIT_VIEWS) $(FAST_LIB) $(MACRO_FAST_LIBS)
 LAYOUT_CONSTRAINTS := $(LAYOUT_SDC) $(FUNC_SDC)
-CTS_INPUTS := $(FLOW_SETTINGS) flow/cts.tcl flow/macro_schedule.tcl flow/spares.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+CTS_INPUTS := $(FLOW_SETTINGS) flow/cts.tcl flow/macro_schedule.tcl flow/macro_gates.tcl flow/region_leaves.tcl flow/spares.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
               flow/settings/cts.tcl tools/tools.mk $(LAYOUT_CONSTRAINTS) $(CORNER_VIEWS) $(PLATFORM_DIR)/setRC.tcl $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/cts.sha256: $(CTS_INPUTS) FORCE
 	$(call input_hash,$(PNR_VERSION) $(PNR_CTS_ARGS))
@@ -146,7 +146,7 @@ route: $(FLOW_DIR)/5_route.odb
 # A revision may give the ECO stage settings of its own (ECO_SETTINGS), read after the others.
 ECO_SETTINGS ?=
 export ECO_SETTINGS
-ECO_INPUTS := $(FLOW_SETTINGS) $(ECO_SETTINGS) flow/eco.tcl flow/extract.tcl flow/rcx.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+ECO_INPUTS := $(FLOW_SETTINGS) $(ECO_SETTINGS) flow/eco.tcl flow/eco_reads.tcl flow/macro_gates.tcl flow/extract.tcl flow/rcx.tcl flow/corners.tcl flow/reports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
               flow/settings/cts.tcl flow/settings/route.tcl $(LAYOUT_CONSTRAINTS) $(CORNER_VIEWS) $(PLATFORM_DIR)/setRC.tcl \
               $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/eco.sha256: $(ECO_INPUTS) FORCE
@@ -231,6 +231,13 @@ MACRO_SCHEDULE ?=
 check_clocks: $(FLOW_DIR)/final.def
 	CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final MACRO_SCHEDULE="$(MACRO_SCHEDULE)" $(PNR_RUN) -log $(FLOW_DIR)/check_clocks.log \
 	  scripts/check_clocks.tcl > /dev/null 2>&1; status=$$?; grep -E "^(clk|reg_clk|macro|FAIL|clocks:)" $(FLOW_DIR)/check_clocks.log; exit $$status
+
+# Clock tree cell by cell and the SRAM clock pins with their chains, for clock_tree_levels.py
+clock_tree_levels: $(FLOW_DIR)/final.def
+	CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final CLOCK_TREE_OUT=$(FLOW_DIR)/clock_tree_levels.tsv \
+	  $(PNR_RUN) -log $(FLOW_DIR)/clock_tree_levels.log scripts/clock_tree_levels.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/clock_tree_levels.log; exit 1; }
+	@grep "^clock_tree_levels:" $(FLOW_DIR)/clock_tree_levels.log
 
 # Failing case: the ready register clocked through two delay cells must break the port-register bound.
 test_check_clocks: $(FLOW_DIR)/final.def

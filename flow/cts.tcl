@@ -14,10 +14,18 @@ set_dont_use $layout_dont_use
 # Spare cells
 source flow/spares.tcl
 detailed_placement
+# Groups placed in the holes that the placement kept for them stay where they are.
+foreach inst $spare_hole_cells {
+  $inst setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 repair_design
 
 # Clock tree
+if {[info exists macro_gate_masters]} {
+  source flow/macro_gates.tcl
+  macro_gates_copy
+}
 if {[info exists macro_schedule_masters]} {
   source flow/macro_schedule.tcl
 }
@@ -28,6 +36,12 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists macro_gate_lead]} {
+  macro_gates_feed
+}
+if {[info exists region_leaf_buffers] && $region_leaf_buffers} {
+  source flow/region_leaves.tcl
+}
 
 # Repair
 estimate_parasitics -placement

@@ -149,3 +149,38 @@ if {[info exists observation_corner_blockage]} {
     puts [format "corner: %s, %.0f%% at most from x %.2f to %.2f um" [$inst getName] $corner_density $x0 $x1]
   }
 }
+
+# East ends of the LLR and metric rows
+# A revision may keep the cell density down beside the east end of each LLR and metric row, where the wires from the
+# east strip turn into the band: a partial blockage llr_corner_blockage {width max_density} east of the last macro's
+# halo, over the macro's height and its mouth.
+if {[info exists llr_corner_blockage]} {
+  lassign $llr_corner_blockage corner_width corner_density
+  set corner_depth [expr {[info exists mouth_depth] ? $mouth_depth : 0.0}]
+  set core_x1 [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+  # The last macro of each row, by its south edge
+  set row_ends {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $llr_row_masters} continue
+    set key [[$inst getBBox] yMin]
+    if {![dict exists $row_ends $key] || [[[dict get $row_ends $key] getBBox] xMax] < [[$inst getBBox] xMax]} {
+      dict set row_ends $key $inst
+    }
+  }
+  dict for {key inst} $row_ends {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMax] / double($dbu) + $macro_halo}]
+    set x1 [expr {min($core_x1, $x0 + $corner_width)}]
+    # Over the macro's height and its mouth: south of it for R0, north for MX
+    if {[$inst getOrient] eq "R0"} {
+      set y0 [expr {[$box yMin] / double($dbu) - $macro_halo - $corner_depth}]
+      set y1 [expr {[$box yMax] / double($dbu)}]
+    } else {
+      set y0 [expr {[$box yMin] / double($dbu)}]
+      set y1 [expr {[$box yMax] / double($dbu) + $macro_halo + $corner_depth}]
+    }
+    if {$x1 - $x0 < 1.0} continue
+    create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $corner_density
+    puts [format "corner: %s, %.0f%% at most from x %.2f to %.2f um" [$inst getName] $corner_density $x0 $x1]
+  }
+}

@@ -25,9 +25,22 @@ foreach pattern $placement_kept_ties {
 if {[info exists edge_flop_ports]} {
   source flow/edge_flops.tcl
 }
+if {[info exists read_flop_masters]} {
+  source flow/read_flops.tcl
+}
 set placement_options {}
 if {[info exists place_routability_driven] && $place_routability_driven} {
   lappend placement_options -routability_driven
+  # The placer judges congestion from global routes; with the router's layer adjustments it sees the capacity that
+  # the route stage will have, and it may aim below that (place_routability_target, a ratio of demand to capacity).
+  if {[info exists layer_adjustments]} {
+    foreach {layer adjustment} $layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  if {[info exists place_routability_target]} {
+    lappend placement_options -routability_target_rc_metric $place_routability_target
+  }
 }
 global_placement -density $place_density -timing_driven {*}$placement_options
 if {[info exists siso_control_reach]} {
@@ -39,11 +52,20 @@ if {[info exists lane_band_registers]} {
 if {[info exists lane_band_registers] || [info exists siso_control_reach]} {
   global_placement -density $place_density -timing_driven -skip_initial_place {*}$placement_options
 }
+# Later rounds box the stragglers that drifted out again, each followed by a placement (lane_band_rounds, 2 unless
+# given).
 if {[info exists lane_band_registers]} {
-  source flow/lane_band_regions.tcl
-  if {$lane_band_boxed > 0} {
+  set lane_band_rounds_wanted [expr {[info exists lane_band_rounds] ? $lane_band_rounds : 2}]
+  for {set lane_band_later 2} {$lane_band_later <= $lane_band_rounds_wanted} {incr lane_band_later} {
+    source flow/lane_band_regions.tcl
+    if {$lane_band_boxed == 0} break
     global_placement -density $place_density -timing_driven -skip_initial_place {*}$placement_options
   }
+}
+# A revision may pull the straggler registers that the last placement left more than lane_band_pull um outside their
+# band back to the band's edge, for the legalizer to place there, without a further placement.
+if {[info exists lane_band_pull]} {
+  source flow/lane_band_pull.tcl
 }
 unset_dont_touch [get_nets scan_en]
 

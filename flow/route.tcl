@@ -27,13 +27,18 @@ proc overflow_after {args} {
   expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}
 }
 
-# An incremental route that leaves overflow is followed by a full one.
+# An incremental route that leaves overflow is followed by a full one. A revision may accept up to
+# route_overflow_limit gcells over the adjusted capacity (the router then names them in the report), where the
+# detailed router and sign-off's DRC judge the routes.
 proc check_overflow {count report} {
-  if {$count > 0} {
+  if {$count > $::route_overflow_limit} {
     set count [overflow_after -congestion_report_file $report]
   }
-  if {$count > 0} {
+  if {$count > $::route_overflow_limit} {
     error "route: global routing left $count gcells over capacity, see $report"
+  }
+  if {$count > 0} {
+    puts "route: $count gcells over the adjusted capacity accepted, see $report"
   }
 }
 
@@ -47,7 +52,7 @@ report_stage 5_global_route
 
 # Repair on global routes
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
@@ -58,7 +63,7 @@ report_stage 5_global_repaired
 # Detailed routing only starts on timing that is nearly met.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-if {$setup_slack < -0.1 || $hold_slack < -0.05} {
+if {$setup_slack < -0.1 || $hold_slack < -$route_hold_gate} {
   error "route: setup slack $setup_slack ns and hold slack $hold_slack ns on global routes are too far off to route"
 }
 

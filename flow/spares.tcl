@@ -42,6 +42,8 @@ set group_count [expr {int(ceil($spare_share * $cell_area / $group_area))}]
 
 # Anchors: the flops of each lane that spare_anchors names, with the clock gate of the group's spare flops
 set groups {}
+set spare_holes_found {}
+set spare_hole_cells {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set lane_path "gen_lane\\\[$lane\\\].u_lane"
   foreach anchor $spare_anchors {
@@ -50,7 +52,18 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     if {[llength $anchor_flops] == 0} {
       error "spares: lane $lane has no flops of $pattern"
     }
-    lappend groups [list ${spare_prefix}${kind}_lane$lane $lane $gate {*}[centroid $anchor_flops]]
+    # Where the placement kept a hole for the group in the region of its flops (flow/lane_band_regions.tcl), the group
+    # fills the hole; otherwise it stands at the flops' centroid.
+    set hole [odb::dbStringProperty_find $block spare_hole_${kind}_lane$lane]
+    if {$hole ne "NULL"} {
+      lassign [$hole getValue] region_name hole_x0 hole_y0 hole_x1 hole_y1
+      set row_um [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+      dict set spare_holes_found ${spare_prefix}${kind}_lane$lane [list $region_name $hole_x0 $hole_y0 $hole_x1 $hole_y1]
+      lappend groups [list ${spare_prefix}${kind}_lane$lane $lane $gate [expr {$hole_x0 / double($dbu) + $spare_group_width / 2 + 1.0}] \
+        [expr {$hole_y0 / double($dbu) + $row_um}]]
+    } else {
+      lappend groups [list ${spare_prefix}${kind}_lane$lane $lane $gate {*}[centroid $anchor_flops]]
+    }
   }
 }
 
@@ -188,6 +201,7 @@ proc nearest_chain_flop {flops x y} {
 # A tie cell and its net must not share a name, since netlist readers refuse a cell named as a signal.
 proc tie_net {block db master pin name x y} {
   set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_tie]
+  lappend ::spare_tie_cells $inst
   set net [odb::dbNet_create $block $name]
   [$inst findITerm $pin] connect $net
   place_spare $inst $x $y
@@ -229,6 +243,7 @@ foreach group $groups {
     }
   }
 
+  set ::spare_tie_cells {}
   set low_nets {}
   set low_loads $spare_tie_fanout
   set high_net [tie_net $block $db $spare_tie_high L_HI ${name}_high $center_x [expr {$center_y - $row_height}]]
@@ -258,6 +273,25 @@ foreach group $groups {
   }
   foreach net [concat $low_nets [list $high_net]] {
     $net setDoNotTouch 1
+  }
+  # A group in its hole: the blockage goes, and the group joins the region, whose cells alone may stand there.
+  if {[dict exists $spare_holes_found $name]} {
+    lassign [dict get $spare_holes_found $name] region_name hole_x0 hole_y0 hole_x1 hole_y1
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box xMin] == $hole_x0 && [$box yMin] == $hole_y0 && [$box xMax] == $hole_x1 && [$box yMax] == $hole_y1} {
+        odb::dbBlockage_destroy $blockage
+        break
+      }
+    }
+    set region_group [$block findGroup $region_name]
+    if {$region_group eq "NULL"} {
+      error "spares: no group $region_name for $name"
+    }
+    foreach inst [concat $members $::spare_tie_cells] {
+      $region_group addInst $inst
+      lappend spare_hole_cells $inst
+    }
   }
 
   # Clock and scan chain
