@@ -67,13 +67,11 @@ test_e0_outline_check: e0_floorplan
 e0_layout_checks: e0_gds
 	$(MAKE) --no-print-directory e0_outline_check test_e0_outline_check e0_lane_bands test_e0_lane_bands e0_edge_flops \
 	  test_e0_edge_flops
-	$(E0_CHECK) check_floorplan test_check_floorplan test_check_spares check_clocks test_check_clocks \
+	$(E0_CHECK) check_floorplan test_check_floorplan check_spares test_check_spares check_clocks test_check_clocks \
 	  test_check_clock_schedule scan_shift test_scan_shift
 
-# The spare check of E0 fails: the groups at the recursions and decision registers stand 78 to 145 um from their flops,
-# over the specification's 60 um, because the SISO control boxes and the decision register boxes, which hold those
-# flops, keep other cells out. It stays a target of its own, a listed miss (README, specification "Floorplan of E0"),
-# so that the other layout checks can run in CI; its failing case runs there.
+# The spare check of E0 alone: every group within 60 um of the centroid of the flops that it serves, the groups at the
+# recursions and decision registers in the holes that the placement keeps for them in their regions
 .PHONY: e0_spare_check
 e0_spare_check: e0_gds
 	$(E0_CHECK) check_spares
@@ -168,3 +166,8 @@ e0_groute_probe: $(E0_PIN_PREREQUISITE)
 .PHONY: e0_c0_probe
 e0_c0_probe: $(C0_PIN_REFERENCE)
 	$(C0_FLOW) place placement_views PROBE_DIR=$(E0_DIR)/c0_probe
+
+# E0's clock tree cell by cell, with C0's and D0's beside it (scripts/clock_tree_levels.py)
+.PHONY: e0_clock_tree_levels
+e0_clock_tree_levels: e0_gds
+	$(E0_FLOW) clock_tree_levels
