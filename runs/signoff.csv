@@ -86,17 +86,17 @@ cpm_rx_d0,synth_cells,78193
 cpm_rx_d0,timed_endpoints,52148
 cpm_rx_d0,wire_length_um,4.6542e+06
 cpm_rx_e0,bench_lane_cycles,16681
-cpm_rx_e0,cell_area_um2,2.22441e+06
+cpm_rx_e0,cell_area_um2,2.2311e+06
 cpm_rx_e0,core_area_um2,5.12293e+06
 cpm_rx_e0,die_area_um2,5.2289e+06
-cpm_rx_e0,excepted_endpoints,4907
+cpm_rx_e0,excepted_endpoints,4904
 cpm_rx_e0,exceptions,21
-cpm_rx_e0,hold_slack_ns,0.112356
+cpm_rx_e0,hold_slack_ns,0.07235
 cpm_rx_e0,lane_time_us,120.103
 cpm_rx_e0,max_delays_ns,35.2
 cpm_rx_e0,period_ns,7.2
-cpm_rx_e0,power_mw,114.993
-cpm_rx_e0,setup_slack_ns,0.071995
+cpm_rx_e0,power_mw,112.332
+cpm_rx_e0,setup_slack_ns,0.038151
 cpm_rx_e0,synth_cells,114669
-cpm_rx_e0,timed_endpoints,74571
-cpm_rx_e0,wire_length_um,7.896e+06
+cpm_rx_e0,timed_endpoints,74574
+cpm_rx_e0,wire_length_um,8.43776e+06
