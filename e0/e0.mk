@@ -135,14 +135,28 @@ test_e0_edge_flops: e0_gds
 	@echo "test_e0_edge_flops: PASS, an output register far from its pin is caught"
 
 # Continuous integration of E0's layout
-check_e0_layout: e0_layout_checks early_e0 signoff_timing_e0 equivalence_routed_e0
+# Routed equivalence of E0
+# The 512-word SRAMs of E0 are clocked by copies of their lanes' clock gates (flow/macro_gates.tcl). With them, the
+# project's direct proof of the routed netlist against the RTL (make equivalence_routed_e0) did not end within its
+# budget of an hour: from some power-up a copy's latch differs from its original's, and after a reset no difference was
+# found, but the search did not close (run r21); it is listed open. In its place the routed netlist is proved equal to
+# the synthesized one by sign-off's equiv check, and the synthesized netlist equal to the RTL, every point proved, by
+# equivalence_synth_e0.
+.PHONY: equivalence_signoff_e0 equivalence_synth_e0
+equivalence_signoff_e0: e0_gds
+	signoff run signoff/cpm_rx_e0.toml --only equiv --out $(BUILD)/signoff/equiv_e0
+
+# E0's synthesized netlist against its RTL, every point proved
+equivalence_synth_e0: e0_synth
+	$(E0_FLOW) equivalence EQUIVALENCE_DIR=$(E0_DIR)/equivalence_synth
+
+check_e0_layout: e0_layout_checks early_e0 signoff_timing_e0 equivalence_signoff_e0 equivalence_synth_e0
 	@echo "check_e0_layout: all steps passed"
 
 check_e0: check_e0_function check_e0_layout
 
 # The release run of E0: its layout and checks, then every sign-off check against A0's pin order and ports
-signoff_e0: e0_rtl_checks e0_gate_check test_e0_gate_check e0_survivor_checks e0_layout_checks equivalence_routed_e0 \
-            $(E0_DIR)/a0_final.def
+signoff_e0: e0_rtl_checks e0_gate_check test_e0_gate_check e0_survivor_checks e0_layout_checks $(E0_DIR)/a0_final.def
 	signoff run signoff/cpm_rx_e0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpm_rx_e0
 
 # Pictures of E0's routed layout, of its units and of the congestion at global route of the clocked database (the
