@@ -15,7 +15,9 @@ with the kit's timing models, before its layout. Rows D1 to D5 come from a readi
 plan of revision D0 and its locked limits, with C0's RTL, locked testbench, interface
 description and sign-off configuration, before its design work. Row D6 was found in that
 work, not by the reading. Rows E1 to E5 come from a reading of the plan of revision E0, C0
-in a smaller die, with its locked limits and C0's layouts, before its design work.
+in a smaller die, with its locked limits and C0's layouts, before its design work, and rows
+E6 to E10 from a reading of the plan of the closure of E0 (release 5.1) with 5.0's run
+records.
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +376,64 @@ in a smaller die, with its locked limits and C0's layouts, before its design wor
      - Aim at about 2.3 ns at no more than C0's 14.7 mW of clock power.
      - The clock figures beside C0's and D0's in the specification ("Clock tree of E0") and
        run r18.
+   * - E6
+     - Closure of E0. A spare group fixed at the edge of the region that holds its flops cannot
+       be within 60 um of them: the check measures from the group's centroid to the flops'
+       centroid, and a decision register's box of 512 flops at 0.65 is about 224 um square, so
+       its edge stands about 112 um from the centroid (release 5.0: 78 to 145 um). No region
+       exists before the first global placement.
+     - high
+     - After the first global placement each region that holds a recursion or a decision
+       register is sized with its group's room added and keeps a hole for the group, at its
+       centre and, after the second placement, at its flops' centroid; the spare cells stage
+       places the group in the hole and fixes it there (``flow/lane_band_regions.tcl``,
+       ``flow/spares.tcl``).
+     - ``make e0_spare_check`` within ``check_e0_layout`` in CI, with its failing case, and the
+       reach on the placed database in run r20.
+   * - E7
+     - Closure of E0. The power aim added overlapping shares and left one cause of the tree's
+       excess in place: the per-unit table charges each tree cell to the units below it, so
+       the tree's +2.31 mW and the lanes' +3.02 mW add to more than the 4.12 mW that E0 drew
+       over C0, and fixing the SRAM lead alone leaves the insertion at about 2.51 ns.
+     - high
+     - Power read by class, internal and switching, before and after the fixes. The tree's
+       causes removed: the SRAMs clocked early by a gate copy of their own on a short branch
+       (``flow/macro_gates.tcl``) instead of every register delayed, and the SISO control
+       boxes and metric slices, which split the gates' leaves and which 69.88% no longer
+       needs, removed. Leaf buffers placed inside the boxes of boxed registers
+       (``flow/region_leaves.tcl``) were tried and left 10 gcells over at global route; the
+       kept layout leaves them to the tree builder, which clusters its sinks by
+       place.
+     - The tree by level and cell master beside C0's and D0's, and power by class and lane
+       beside C0's and 5.0's, in run r20 (``scripts/clock_tree_levels.py``,
+       ``scripts/power_table.py``).
+   * - E8
+     - Closure of E0. Moving lane 1's inner SISO into its own band acts on no cause: C0 has the
+       same split between band 1's channel and the east strip, and the move adds cells to the
+       east strip, where every 72% attempt overflowed.
+     - medium
+     - Dropped: only the recursions are boxed.
+     - Power by lane and class against C0's in run r20.
+   * - E9
+     - Closure of E0. A recursion box collides with its SISO control box: the control box is
+       centred on the metrics and the lane band script refuses overlapping regions, so a box
+       holding the metrics stands about 95 um from the control box, at the token pipeline's
+       reach of 100 um.
+     - medium
+     - One region per SISO recursion holds its metric registers, the add-compare-select logic
+       in front of them and its token pipeline, with room for its spare group, in place of the
+       slice and the control box.
+     - ``make e0_lane_bands``, ``make e0_spare_check`` and the token fan-out class of the
+       timing table in run r20.
+   * - E10
+     - Closure of E0. The energy figure and the recovery fallback failed at their own numbers:
+       30,500 nJ over 265,633 ns is 114.82 mW, and power recovery keeping 0.1 ns left 5.0's
+       layout at 115.003 mW, never recovering more than 0.14 mW against the 0.17 mW lacking.
+     - low
+     - The bound stated as 114.82 mW; fixes judged on power as routed with recovery off;
+       recovery, if used, keeps at least 0.1 ns; a miss after three well-founded attempts
+       stays listed with its figure and cause.
+     - Sign-off's ``power_mw`` and ``workload_energy_nj``, and the power as routed, in run r20.
 
 The reading also went through the following without finding a fault: the four
 sequential passes never put two accesses on one memory port in a cycle and never read an

@@ -559,7 +559,7 @@ and the ports (run record r17). What changes for the chip:
   The ID register reads 0x43504D32 (revision field 3, lane field 2). At most six bursts
   are in the block between their first sample and their last word (interface description,
   "Revision D0").
-- The clock insertion delay, the power and the spare groups, below.
+- The clock insertion delay, the power and the spare groups, below (release 5.1).
 
 Outline and pins of D0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -731,7 +731,7 @@ changes for the chip:
 - The die, the pin places and the supply pins, below.
 - The ID register reads 0x43504D43 (revision field 4, lane field 3). Nothing else visible at
   the ports changes.
-- The clock insertion delay, the power and the spare groups, below.
+- The clock insertion delay, the power and the spare groups, below (release 5.1).
 
 Outline and pins of E0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -821,46 +821,50 @@ nets, as for A0.
 Power and supply of E0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The workload is C0's six bursts, two a lane, at 7.2 ns.
+The workload is C0's six bursts, two a lane, at 7.2 ns. Release 5.1's layout of E0 (run
+r20) replaces release 5.0's (run r18).
 
-=================================  ================  ================
-figure, typical corner, workload   C0 (run r15)      E0 (run r18)
-=================================  ================  ================
-``clk`` period                     7.2 ns            7.2 ns
-power                              110.9 mW          115.0 mW
-energy of the workload run         29,451 nJ         30,546 nJ
-current per rail at 1.2 V          92 mA             96 mA
-static drop, VDD                   0.148% (1.78 mV)  0.098% (1.18 mV)
-static drop, VSS                   0.080% (0.96 mV)  0.099% (1.18 mV)
-=================================  ================  ================
+=================================  ================  ================  ================
+figure, typical corner, workload   C0 (run r15)      E0, 5.0 (r18)     E0, 5.1 (r20)
+=================================  ================  ================  ================
+``clk`` period                     7.2 ns            7.2 ns            7.2 ns
+power                              110.9 mW          115.0 mW          112.3 mW
+energy of the workload run         29,451 nJ         30,546 nJ         29,839 nJ
+current per rail at 1.2 V          92 mA             96 mA             94 mA
+static drop, VDD                   0.148% (1.78 mV)  0.098% (1.18 mV)  0.125% (1.50 mV)
+static drop, VSS                   0.080% (0.96 mV)  0.099% (1.18 mV)  0.095% (1.14 mV)
+=================================  ================  ================  ================
 
 The currents are the power over the 1.2 V supply, and the drops come from sign-off's static
-analysis of E0's recording run, with the supplies fed over the TopMetal1 pins. The block's
-share of the 3% a rail is 1% (see "Supply"). E0's energy is 0.15% over the specification's
-30,500 nJ, which stays open (specification, "Power of E0").
+analysis of the recording runs, with the supplies fed over the TopMetal1 pins. The block's
+share of the 3% a rail is 1% (see "Supply"). E0's power is as routed, with no power
+recovery, and its energy is within the specification's 30,500 nJ.
 
 Clock insertion delay of E0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-E0's tree is longer than C0's, so the chip's tree must reach E0's ``clk`` pin earlier than
-C0's by the difference. The nine 512-word SRAMs are clocked about 0.6 ns before their capture
-flops on purpose, as in C0.
+E0's registers keep the tree's own latency, which is shorter than C0's, so the chip's tree
+must reach E0's ``clk`` pin later than C0's by the difference, or balance it against the
+figures below. The nine 512-word SRAMs are clocked ahead of their capture flops on purpose, by
+gate copies of their own fed from the root (0.42 to 0.70 ns at the slow corner); the chip sees
+none of this at the pin.
 
 =======  ======  ===============  ===============
 clock    corner  C0 (ns)          E0 (ns)
 =======  ======  ===============  ===============
-clk      slow    2.414            2.651
-clk      typ     1.568            1.696
-clk      fast    1.089            1.155
-reg_clk  slow    0.336            0.329
-reg_clk  typ     0.216            0.213
-reg_clk  fast    0.149            0.150
+clk      slow    2.414            2.122
+clk      typ     1.568            1.404
+clk      fast    1.089            0.991
+reg_clk  slow    0.336            0.330
+reg_clk  typ     0.216            0.216
+reg_clk  fast    0.149            0.155
 =======  ======  ===============  ===============
 
-The figures are the means that E0's SDC views give in their headers (``make views_e0``). Its
-port registers are at most 103 ps (slow) and 62 ps (fast) from the mean of ``clk`` and 3 ps
-from that of ``reg_clk`` (``make e0_layout_checks``), against the limit of 300 ps. The sample
-and decoded-output registers stand within 78 um of their pins.
+The figures are the means that E0's SDC views give in their headers (``make views_e0``); the
+Liberty models' clock latency is the same figure at each corner. Its port registers are at
+most 46 ps (slow) and 24 ps (fast) from the mean of ``clk`` (``make e0_layout_checks``),
+against the limit of 300 ps. The sample and decoded-output registers stand within 76 um of
+their pins.
 
 Spare cells of E0
 ~~~~~~~~~~~~~~~~~
@@ -868,27 +872,26 @@ Spare cells of E0
 E0 has 4,323 spare cells in 131 groups, 2.39% of its cell area (``make e0_spare_check``),
 with C0's groups: one at each lane's inner recursion, one at its outer recursion and one at
 its decision register, each with its two spare scan flops on the clock gate of the unit
-beside it, and a grid whose flops hang on the gate of the nearest lane unit. Unlike C0's,
-eight of the nine anchored groups stand farther from their flops than the specification's
-60 um, because the placement regions that hold those flops in E0 keep other cells out
-(specification, "Floorplan of E0").
+beside it, and a grid whose flops hang on the gate of the nearest lane unit. Each anchored
+group stands in a hole that the placement keeps for it in the region of its flops, and is
+fixed there (specification, "Closure of E0").
 
 ======================  =================  ===============================  ==========
 group                   place x, y (um)    spare flops on                   reach (um)
 ======================  =================  ===============================  ==========
-spare_acs_lane0         1,842, 1,707       lane 0 inner SISO gate           140.0
-spare_acs_outer_lane0   2,563, 1,694       lane 0 outer SISO gate           79.9
-spare_decision_lane0    2,619, 1,491       lane 0 decision register gate    136.9
-spare_acs_lane1         2,599, 1,138       lane 1 inner SISO gate           77.7
-spare_acs_outer_lane1   1,890, 1,119       lane 1 outer SISO gate           142.9
-spare_decision_lane1    2,453, 627         lane 1 decision register gate    116.0
-spare_acs_lane2         1,894, 490         lane 2 inner SISO gate           139.3
-spare_acs_outer_lane2   2,606, 285         lane 2 outer SISO gate           11.5
-spare_decision_lane2    2,570, 475         lane 2 decision register gate    145.3
+spare_acs_lane0         1,814, 1,617       lane 0 inner SISO gate           8.0
+spare_acs_outer_lane0   2,484, 1,575       lane 0 outer SISO gate           6.4
+spare_decision_lane0    2,636, 1,367       lane 0 decision register gate    9.6
+spare_acs_lane1         2,495, 1,110       lane 1 inner SISO gate           4.4
+spare_acs_outer_lane1   2,099, 1,050       lane 1 outer SISO gate           2.2
+spare_decision_lane1    2,641, 736         lane 1 decision register gate    9.1
+spare_acs_lane2         1,919, 381         lane 2 inner SISO gate           2.8
+spare_acs_outer_lane2   2,496, 211         lane 2 outer SISO gate           12.3
+spare_decision_lane2    2,426, 502         lane 2 decision register gate    8.8
 ======================  =================  ===============================  ==========
 
 The place is the mean of the group's cells' origins, and the reach the distance from the
-group to the centroid of the flops it serves.
+group to the centroid of the flops it serves (run r20).
 
 Hand-off views
 --------------

@@ -210,6 +210,27 @@ diagnosis and what followed.
      - 0
      - 0 (DRC and LVS pass)
      - 2.224 mm2 of cells, 5.23 mm2 die, 114.99 mW and 30,546 nJ on the workload
+   * - :doc:`r20_e0_closure`
+     - 1692d2f to 2f297ae (E0)
+     - 5.0's E0 read beside C0 and D0 by class and tree level; about forty layouts of the
+       closure from the working tree; the kept one to GDS with a recording sign-off run
+     - +0.038
+     - 0
+     - +0.072 (fast, both modes)
+     - 5 gcells one track over the adjusted capacity, accepted (1 to 2,653 in the others)
+     - 0 router violations
+     - 2.231 mm2 of cells, 5.23 mm2 die, 112.33 mW and 29,839 nJ on the workload, as
+       routed
+   * - :doc:`r21_release_5_1`
+     - 2f297ae (E0)
+     - E0 release sign-off from a clean checkout, SIGNOFF PASS (31 passed); B0 to D0
+       rebuilt by ``released_revisions``; CI dry run of 3a7adfa; E0's routed equivalence
+     - +0.038
+     - 0
+     - +0.072 (fast, both modes)
+     - 5 gcells, as in r20
+     - 0 (DRC and LVS pass)
+     - 2.231 mm2 of cells, 5.23 mm2 die, 112.33 mW and 29,839 nJ on the workload
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each revision,
 written by ``signoff run ... --record``. ``spare_cells.csv`` holds the spare cells of each
