@@ -189,6 +189,10 @@ commit.
 10  as 9, leads aimed midway per copy; ECO stage:   5         see below        see below
     read chains out, lines trimmed, 20% of each
     load limit in hand (kept)
+11  as 10 with placement for timing instead of     1         -0.089, -        -
+    routability, no gcell over accepted (run
+    after the release commit; stopped at global
+    route)
 ==  ==============================================  ========  ===============  ============
 
 Rows 1 to 8 stopped, or would have stopped, before detailed routing under the rule of no
@@ -200,6 +204,14 @@ channel between lane 1's observation row and its ``llr_io`` store, and the edge 
 tree (row 7) did the same, so E0 accepts up to 40 such gcells at global route (``e0/settings.tcl``),
 with C0's layer adjustments unchanged, and the detailed router and sign-off's DRC judge the
 routes; this departs from the project's rule and is listed open in the README.
+
+Row 11 took the kept settings back to placement for timing, to see whether the kept layout's
+other fixes (leads midway, 20% of each load limit in hand) alone leave no gcell over. One
+gcell stayed one track over after 19 extra iterations of the global router, vertical, at the
+south-west corner of lane 2's first observation macro (x 288 to 295 um, y 490 to 497 um),
+where the configuration nets to lane 2 pass the macro in the west strip; setup at the tree
+was -0.089 ns against row 9's -0.221 ns. The route stage stopped there, and the kept layout stays
+row 10.
 
 Kept layout
 -----------
