@@ -25,20 +25,20 @@ with the internal).
 
 Power by class, mW (internal + switching = total):
 
-=================  =====================  =====================  =====================
-class              C0                     D0                     E0, 5.0
-=================  =====================  =====================  =====================
-flop clock pins    32.37 + 0.02 = 32.39   23.33 + 0.02 = 23.35   32.34 + 0.02 = 32.36
-flop data          11.83 + 6.51 = 18.34   8.12 + 4.04 = 12.16    11.83 + 7.02 = 18.85
-clock root         1.37 + 0.98 = 2.35     0.97 + 0.74 = 1.71     1.34 + 0.97 = 2.32
-clock branches     1.25 + 3.98 = 5.23     0.79 + 2.81 = 3.60     3.07 + 4.11 = 7.18
-leaf buffers       2.14 + 4.94 = 7.08     1.67 + 3.52 = 5.19     2.51 + 4.95 = 7.46
-clock gates        0.06 + 0.02 = 0.07     0.04 + 0.01 = 0.05     0.06 + 0.02 = 0.08
-SRAM macros        26.19 + 0.06 = 26.26   20.07 + 0.04 = 20.11   26.19 + 0.07 = 26.26
-logic              5.12 + 11.32 = 16.45   3.55 + 7.60 = 11.16    5.11 + 12.57 = 17.68
-other buffers      0.58 + 2.13 = 2.71     0.39 + 1.21 = 1.60     0.53 + 2.28 = 2.81
-total              80.90 + 29.97 = 110.87 58.93 + 20.01 = 78.94  82.98 + 32.01 = 114.99
-=================  =====================  =====================  =====================
+=================  ========================  ========================  ========================
+class              C0                        D0                        E0, 5.0
+=================  ========================  ========================  ========================
+flop clock pins    32.37 + 0.02 = 32.39      23.33 + 0.02 = 23.35      32.34 + 0.02 = 32.36
+flop data          11.83 + 6.51 = 18.34      8.12 + 4.04 = 12.16       11.83 + 7.02 = 18.85
+clock root         1.37 + 0.98 = 2.35        0.97 + 0.74 = 1.71        1.34 + 0.97 = 2.32
+clock branches     1.25 + 3.98 = 5.23        0.79 + 2.81 = 3.60        3.07 + 4.11 = 7.18
+leaf buffers       2.14 + 4.94 = 7.08        1.67 + 3.52 = 5.19        2.51 + 4.95 = 7.46
+clock gates        0.06 + 0.02 = 0.07        0.04 + 0.01 = 0.05        0.06 + 0.02 = 0.08
+SRAM macros        26.19 + 0.06 = 26.26      20.07 + 0.04 = 20.11      26.19 + 0.07 = 26.26
+logic              5.12 + 11.32 = 16.45      3.55 + 7.60 = 11.16       5.11 + 12.57 = 17.68
+other buffers      0.58 + 2.13 = 2.71        0.39 + 1.21 = 1.60        0.53 + 2.28 = 2.81
+total              80.90 + 29.97 = 110.87    58.93 + 20.01 = 78.94     82.98 + 32.01 = 114.99
+=================  ========================  ========================  ========================
 
 By lane (internal + switching): C0 35.69, 35.39, 35.58 and 4.20 mW at the top; 5.0 37.03,
 36.69, 36.73 and 4.55 mW. Each lane drew 1.1 to 1.3 mW more in 5.0, the top 0.35 mW.
@@ -189,8 +189,8 @@ commit.
 10  as 9, leads aimed midway per copy; ECO stage:   5         see below        see below
     read chains out, lines trimmed, 20% of each
     load limit in hand (kept)
-11  as 10 with placement for timing instead of     1         -0.089, -        -
-    routability, no gcell over accepted (run
+11  as 10 with placement for timing instead         1         -0.089, -        -
+    of routability, no gcell over accepted (run
     after the release commit; stopped at global
     route)
 ==  ==============================================  ========  ===============  ============
@@ -305,6 +305,18 @@ region: the loops' wire grew, which is the data nets' share of the excess over C
 
 Hold cells: 1,378 (17,291 um2) against 5.0's 1,896 (20,423 um2) and C0's 1,655
 (19,840 um2) (``scripts/hold_cells.py``). Spare reach 2.2 to 12.3 um; 4,323 spare cells,
-2.39% of the cell area. Lane bands: 564 of 18,372 named lane cells outside their own band,
+2.39% of the cell area. The spare check (``scripts/check_spares.py``) reads the same reach on
+the clocked database before routing (``4_cts.def``), where the groups are already fixed, as on
+the final one, group by group (um from the centroid of the flops):
+
+==========  ============  ============  ============
+lane        inner ACS     outer ACS     decision
+==========  ============  ============  ============
+0           8.0           6.4           9.6
+1           4.4           2.2           9.1
+2           2.8           12.3          8.8
+==========  ============  ============  ============
+
+Lane bands: 564 of 18,372 named lane cells outside their own band,
 every recursion and decision register inside it, no other lane register over 250 um out.
 Edge flops at most 75.9 um from their pins.

@@ -85,7 +85,7 @@ phase of the clock, so they agree from the first clock edge on, but they may pow
 
 Sign-off's ``equiv`` check proves the routed netlist equal to the synthesized one, with each
 register's clock, edge, reset and set: it passed in the working build (6 of 6 items) and in
-the release run (below). The synthesized netlist is proved equal to the RTL with every
+the release run (above). The synthesized netlist is proved equal to the RTL with every
 point and scan held off (``make equivalence_synth_e0``, 40 s, exit 0). Together they are
 E0's routed equivalence in CI (``check_e0_layout``).
 
@@ -101,8 +101,9 @@ RTL (the project's setting)                differ from some power-up, no differe
                                            found after a reset
 the same, gate copies allowed              stopped undecided                         240 s
 registers paired one to one, gate copies   refused: 265 registers without partner    12 s
-allowed                                    (262 spare flops, three copies' latches),
-                                           131 points not compared in full
+allowed                                    (262 spare flops and three copies'
+                                           latches), 131 points not compared in
+                                           full
 free registers alike after four ticks      stopped undecided                         2,880 s
 library clock gates taken as enables       stopped undecided                         1,260 s
 both designs from a reset held four ticks  stopped undecided                         660 s
@@ -114,7 +115,7 @@ Earlier revisions
 -----------------
 
 ``make released_revisions`` on a fresh clone of a154e8a (the flow of 2f297ae and
-3a7adfa; the commits after it change only E0's settings, records and CI targets) with an empty
+3a7adfa; the commits after it change only E0's records, pending list, pictures and CI targets) with an empty
 build folder, beside the release run, passed in about 4,900 s (``released_revisions: all steps
 passed``): for each of B0, C0 and D0 its function part (lock, design, bench, coverage and
 mutants, reset and pin checks with their failing cases, gate-activity checks with their
