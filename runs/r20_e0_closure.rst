@@ -250,26 +250,28 @@ against 30,500; 16,681 lane cycles (120.1 us); 141,563 placed cells, 2,231,097 u
 the core with the macros; 8.44 m of wire and 0 router violations; a static drop of 0.125%
 (1.50 mV) on VDD and 0.095% (1.14 mV) on VSS at about 94 mA a rail.
 
-Power by class, mW (internal + switching):
+Power by class in mW, and the energy of E0 5.1's workload run by class (power times its
+265,633 ns, 36,889 cycles at the printed period of 7.200 ns; leakage with the internal):
 
-=================  ========  ========  ========  ==============
-class              C0        E0 5.0    E0 5.1    5.1 against C0
-=================  ========  ========  ========  ==============
-flop clock pins    32.39     32.36     32.38     -0.01
-flop data          18.34     18.85     19.51     +1.17
-clock root         2.35      2.32      1.91      -0.44
-clock branches     5.23      7.18      4.51      -0.72
-leaf buffers       7.08      7.46      6.59      -0.49
-clock gates        0.07      0.08      0.09      +0.02
-SRAM macros        26.26     26.26     26.26     0.00
-logic              16.45     17.68     17.86     +1.41
-other buffers      2.71      2.81      3.21      +0.50
-total              110.87    114.99    112.33    +1.46
-=================  ========  ========  ========  ==============
+=================  ========  ========  ========================  ===========  ==============
+class              C0        E0 5.0    E0 5.1, int + sw = total  5.1, nJ      5.1 against C0
+=================  ========  ========  ========================  ===========  ==============
+flop clock pins    32.39     32.36     32.37 + 0.02 = 32.38      8,601        -0.01
+flop data          18.34     18.85     11.80 + 7.72 = 19.51      5,183        +1.17
+clock root         2.35      2.32      0.92 + 0.99 = 1.91        507          -0.44
+clock branches     5.23      7.18      0.76 + 3.75 = 4.51        1,198        -0.72
+leaf buffers       7.08      7.46      1.65 + 4.94 = 6.59        1,751        -0.49
+clock gates        0.07      0.08      0.07 + 0.02 = 0.09        24           +0.02
+SRAM macros        26.26     26.26     26.19 + 0.07 = 26.26      6,976        +0.00
+logic              16.45     17.68     5.15 + 12.71 = 17.86      4,744        +1.41
+other buffers      2.71      2.81      0.62 + 2.60 = 3.21        853          +0.50
+total              110.87    114.99    79.52 + 32.82 = 112.33    29,839       +1.46
+=================  ========  ========  ========================  ===========  ==============
 
 (5.0's figures are after its power recovery, which kept 0.05 ns; as routed it drew 115.13 mW.)
-By lane, 5.1 draws 36.19, 36.50 and 35.95 mW and 3.70 mW at the top (C0: 35.69, 35.39, 35.58
-and 4.20). The tree's three classes draw 13.01 mW, 1.65 mW under C0's; the data nets'
+By lane, 5.1 draws 36.19, 36.50 and 35.95 mW and 3.70 mW at the top (internal 25.62, 25.48,
+25.54 and 2.87; switching 10.56, 11.02, 10.41 and 0.82), 9,613, 9,696, 9,550 and 983 nJ (C0:
+35.69, 35.39, 35.58 and 4.20 mW; 5.0: 37.03, 36.69, 36.73 and 4.55 mW). The tree's three classes draw 13.01 mW, 1.65 mW under C0's; the data nets'
 switching stays 3.1 mW over C0's, the wires of the denser outline and of the add-compare-select
 loops, which the regions hold only six cells deep.
 
