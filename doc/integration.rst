@@ -846,7 +846,7 @@ Clock insertion delay of E0
 E0's registers keep the tree's own latency, which is shorter than C0's, so the chip's tree
 must reach E0's ``clk`` pin later than C0's by the difference, or balance it against the
 figures below. The nine 512-word SRAMs are clocked ahead of their capture flops on purpose, by
-gate copies of their own fed from the root (0.42 to 0.70 ns at the slow corner); the chip sees
+gate copies of their own fed from the root (0.53 to 0.70 ns at the slow corner, 0.21 to 0.33 ns at the fast one); the chip sees
 none of this at the pin.
 
 =======  ======  ===============  ===============
