@@ -10,7 +10,8 @@ kit = "ihp-sg13g2"
 cells = 200000
 
 [limits]
-ir_drop_pct = 3.0
+# the block's share of the 3% static drop per rail; the chip's grid above its TopMetal1 pins takes the other 2%
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "Metal5"
