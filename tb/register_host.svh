@@ -227,3 +227,64 @@ task automatic commit_config(input config_t value, output realtime commit_start)
   commit_start = $realtime;
   register_access(1'b1, ADDR_COMMIT, 32'h1 | (random32() & 32'hFFFF_FFFE), unused, status);
 endtask
+
+// A write held across a reset after reg_ack has risen, with the host already driving another
+// address and value while it still holds reg_req, as the handshake allows. The shell must serve
+// the held write again from its own fields, never from the bus as it stands. The caller owns
+// the port, and no other access is in flight.
+task automatic held_write_across_reset(input bit core, input string what);
+  logic [31:0] control_written, taps_on_bus;
+  int edges;
+  control_written = 32'h0000_0305;
+  taps_on_bus = 32'h1234_5678;
+  if (staging_model[address_slot(ADDR_TAPS0_LO)] === taps_on_bus) register_write(ADDR_TAPS0_LO, ~taps_on_bus);
+  if (staging_uncertain[address_slot(ADDR_TAPS0_LO)]) check_staging(address_slot(ADDR_TAPS0_LO), what);
+
+  // Write of CONTROL up to reg_ack
+  @(negedge reg_clk);
+  reg_we = 1'b1;
+  reg_addr = ADDR_CONTROL;
+  reg_wdata = control_written;
+  reg_req = 1'b1;
+  register_accesses++;
+  edges = 0;
+  do begin
+    @(posedge reg_clk);
+    edges++;
+    if (edges > 100) fatal($sformatf("%s: no reg_ack for the write of CONTROL", what));
+  end while (reg_ack !== 1'b1);
+  apply_write(ADDR_CONTROL, control_written);
+
+  // Bus changed with reg_req still high, then the reset three reg_clk cycles after reg_ack rose
+  @(negedge reg_clk);
+  reg_addr = ADDR_TAPS0_LO;
+  reg_wdata = taps_on_bus;
+  repeat (3) @(posedge reg_clk);
+  reset_offset();
+  if (core) core_reset_pulse(MIN_RESET_NS);
+  else register_reset_pulse(MIN_RESET_NS);
+
+  // The held write served again, at the sixth or seventh reg_clk edge after the release
+  edges = 0;
+  do begin
+    @(posedge reg_clk);
+    edges++;
+    if (edges > 100) fatal($sformatf("%s: no reg_ack for the held write after the reset", what));
+  end while (reg_ack !== 1'b1);
+  if (edges < 6 || edges > 7)
+    fail($sformatf("%s: reg_ack rises %0d reg_clk edges after the release, expected 6 or 7", what, edges));
+  apply_write(ADDR_CONTROL, control_written);
+  @(negedge reg_clk);
+  reg_req = 1'b0;
+  edges = 0;
+  do begin
+    @(posedge reg_clk);
+    edges++;
+    if (edges > 100) fatal($sformatf("%s: reg_ack stays high after the held write", what));
+  end while (reg_ack === 1'b1);
+
+  check_register(ADDR_CONTROL, stored_value(address_slot(ADDR_CONTROL), control_written),
+                 slot_mask(address_slot(ADDR_CONTROL)), what);
+  check_register(ADDR_TAPS0_LO, staging_model[address_slot(ADDR_TAPS0_LO)], '1, what);
+  check_configuration(what);
+endtask

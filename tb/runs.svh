@@ -342,6 +342,12 @@ task automatic test_reset_core();
   wait_segment();
   drain(progress_limit);
   check_counters("after a core reset with words waiting");
+
+  // Write held across a core reset, with the bus changed after reg_ack
+  take_port();
+  held_write_across_reset(1'b1, "write held across a core reset, bus changed after reg_ack");
+  give_port();
+  check_counters("after a write held across a core reset");
 endtask
 
 // Register port reset swept over a whole access, with sample traffic running
@@ -418,6 +424,11 @@ task automatic test_reset_reg();
     points++;
   end
   $display("register port reset swept over %0d points of an access", points);
+
+  // Write held across a register port reset, with the bus changed after reg_ack
+  take_port();
+  held_write_across_reset(1'b0, "write held across a register port reset, bus changed after reg_ack");
+  give_port();
   wait_segment();
   drain(progress_limit);
   check_counters("end of run");
