@@ -16,6 +16,11 @@ B0_PIN_REFERENCE = $(if $(A0_PINS_READY),,$(FLOW_DIR)/2_floorplan.def)
 b0_synth: $(B0_PIN_REFERENCE)
 	$(B0_FLOW) synth
 
+# B0's RTL synthesized as its layout's netlist was, for sign-off
+.PHONY: b0_rtl_synth
+b0_rtl_synth:
+	$(B0_FLOW) rtl_synth
+
 b0_place: $(B0_PIN_REFERENCE)
 	$(B0_FLOW) place
 
@@ -53,10 +58,10 @@ b0_rtl_checks: b0_tb
 	$(MAKE) --no-print-directory pin_checks test_pin_checks RTL_FILES="$(B0_RTL_FILES)" PINS_RTL_DIR=b0/rtl \
 	  PINS_TB_DIR=$(B0_DIR)/tb PINS_DIR=$(B0_DIR)/pins PINS_PLUSARGS="+cases=tests/cases/a2 +gates=21" PINS_STAGE_VALID_CASE=
 
-early_b0: b0_place
+early_b0: b0_place b0_rtl_synth
 	signoff run signoff/cpm_rx_b0.toml --early $(B0_DIR)/flow/3_place.def --out $(BUILD)/signoff/early_b0
 
-signoff_timing_b0: b0_gds
+signoff_timing_b0: b0_gds b0_rtl_synth
 	signoff run signoff/cpm_rx_b0.toml --only slack,electrical --out $(BUILD)/signoff/timing_b0
 
 function_b0: b0_tb
@@ -74,7 +79,7 @@ check_b0_layout: b0_layout_checks early_b0 signoff_timing_b0 equivalence_routed_
 check_b0: check_b0_function check_b0_layout
 
 # The release run of B0: its layout and checks, then every sign-off check against A0's pins and outline
-signoff_b0: b0_rtl_checks b0_gate_check test_b0_gate_check b0_layout_checks equivalence_routed_b0 $(B0_DIR)/a0_final.def
+signoff_b0: b0_rtl_synth b0_rtl_checks b0_gate_check test_b0_gate_check b0_layout_checks equivalence_routed_b0 $(B0_DIR)/a0_final.def
 	signoff run signoff/cpm_rx_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpm_rx_b0
 
 # Pictures of B0's routed layout and of its units, placed beside the documents

@@ -19,6 +19,11 @@ C0_PIN_REFERENCE = $(if $(A0_PINS_READY),,$(FLOW_DIR)/2_floorplan.def)
 c0_synth: $(C0_PIN_REFERENCE)
 	$(C0_FLOW) synth
 
+# C0's RTL synthesized as its layout's netlist was, for sign-off
+.PHONY: c0_rtl_synth
+c0_rtl_synth:
+	$(C0_FLOW) rtl_synth
+
 c0_place: $(C0_PIN_REFERENCE)
 	$(C0_FLOW) place
 
@@ -56,10 +61,10 @@ c0_rtl_checks: c0_tb
 	  PINS_TB_DIR=$(C0_DIR)/tb PINS_DIR=$(C0_DIR)/pins PINS_PLUSARGS="+cases=tests/cases/a2 +gates=21" PINS_STAGE_VALID_CASE= \
 	  PINS_PERIOD=7.2
 
-early_c0: c0_place
+early_c0: c0_place c0_rtl_synth
 	signoff run signoff/cpm_rx_c0.toml --early $(C0_DIR)/flow/3_place.def --out $(BUILD)/signoff/early_c0
 
-signoff_timing_c0: c0_gds
+signoff_timing_c0: c0_gds c0_rtl_synth
 	signoff run signoff/cpm_rx_c0.toml --only slack,electrical --out $(BUILD)/signoff/timing_c0
 
 # Endpoints of a routed layout by class, in the flow's timer: layout files without their extension, SDC, mode, log.
@@ -92,7 +97,7 @@ check_c0_layout: c0_layout_checks early_c0 signoff_timing_c0 equivalence_routed_
 check_c0: check_c0_function check_c0_layout
 
 # The release run of C0: its layout and checks, then every sign-off check against A0's pins and outline
-signoff_c0: c0_rtl_checks c0_gate_check test_c0_gate_check c0_survivor_checks c0_layout_checks equivalence_routed_c0 $(C0_DIR)/a0_final.def
+signoff_c0: c0_rtl_synth c0_rtl_checks c0_gate_check test_c0_gate_check c0_survivor_checks c0_layout_checks equivalence_routed_c0 $(C0_DIR)/a0_final.def
 	signoff run signoff/cpm_rx_c0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpm_rx_c0
 
 # Pictures of C0's routed layout and of its units, placed beside the documents

@@ -19,6 +19,11 @@ D0_PIN_PREREQUISITE = $(if $(A0_PINS_READY),,$(D0_PIN_ORDER))
 d0_synth:
 	$(D0_FLOW) synth
 
+# D0's RTL synthesized as its layout's netlist was, for sign-off
+.PHONY: d0_rtl_synth
+d0_rtl_synth:
+	$(D0_FLOW) rtl_synth
+
 d0_floorplan: $(D0_PIN_PREREQUISITE)
 	$(D0_FLOW) floorplan
 
@@ -66,10 +71,10 @@ d0_layout_checks: d0_gds
 	$(D0_CHECK) check_floorplan test_check_floorplan check_spares test_check_spares check_clocks test_check_clocks \
 	  test_check_clock_schedule scan_shift test_scan_shift
 
-early_d0: d0_place
+early_d0: d0_place d0_rtl_synth
 	signoff run signoff/cpm_rx_d0.toml --early $(D0_DIR)/flow/3_place.def --out $(BUILD)/signoff/early_d0
 
-signoff_timing_d0: d0_gds
+signoff_timing_d0: d0_gds d0_rtl_synth
 	signoff run signoff/cpm_rx_d0.toml --only slack,electrical --out $(BUILD)/signoff/timing_d0
 
 # Endpoints of D0's routed layout by class, as for C0
@@ -100,7 +105,7 @@ check_d0_layout: d0_layout_checks early_d0 signoff_timing_d0 equivalence_routed_
 check_d0: check_d0_function check_d0_layout
 
 # The release run of D0: its layout and checks, then every sign-off check against A0's pin order and ports
-signoff_d0: d0_rtl_checks d0_gate_check test_d0_gate_check d0_survivor_checks d0_layout_checks equivalence_routed_d0 \
+signoff_d0: d0_rtl_synth d0_rtl_checks d0_gate_check test_d0_gate_check d0_survivor_checks d0_layout_checks equivalence_routed_d0 \
             $(D0_DIR)/a0_final.def
 	signoff run signoff/cpm_rx_d0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpm_rx_d0
 

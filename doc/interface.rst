@@ -175,8 +175,12 @@ most 21.6 ns (0.72 to 1.08 ``reg_clk`` periods) after the shell's edge, so the s
 and the same 60 or 80 ns hold.
 
 The shell holds the address, direction and write data in flops that have no functional
-reset and load only while the handshake is idle. The core holds the read data in flops
-that have no functional reset and load only at the access. So a reset of either side can
+reset. They load only when the shell takes a request that the host has raised anew, that
+is with ``reg_req`` seen low since the request they last loaded for. A flag in the shell,
+also without a reset, records that, so a request that the host holds across a reset of
+either side is served again with the address, direction and data that it was raised with,
+whatever the host drives on the bus by then. The core holds the read data in flops that
+have no functional reset and load only at the access. So a reset of either side can
 never turn an access into one with another address or value.
 
 Registers
@@ -266,13 +270,15 @@ core reset                every lane, the skid buffer and the output stop. Sampl
                           its reset value. A register access in flight is dropped by the
                           shell too (it is reset as well); if the host holds ``reg_req``,
                           the access is performed after the reset, exactly once after it,
-                          and a write that had already taken effect before the reset is
-                          cleared by it and applied again.
+                          with its own address and data, and a write that had already
+                          taken effect before the reset is cleared by it and applied again.
 register port reset       the shell returns to idle and ``reg_ack`` falls. The core sees the
 alone                     request fall and returns to idle within four ``clk`` cycles. An
                           access in flight is either performed with its own address and
                           data or not at all. A request that the host still holds after the
-                          release is served as a new access, once the core side is idle.
+                          release is served again with its own address and data, once the
+                          core side is idle, even where the host has changed the bus since
+                          ``reg_ack`` rose.
                           Samples and words are not affected.
 both together             as a core reset
 ========================  ==================================================================

@@ -22,6 +22,11 @@ E0_PIN_PREREQUISITE = $(if $(A0_PINS_READY),,$(E0_PIN_ORDER))
 e0_synth:
 	$(E0_FLOW) synth
 
+# E0's RTL synthesized as its layout's netlist was, for sign-off
+.PHONY: e0_rtl_synth
+e0_rtl_synth:
+	$(E0_FLOW) rtl_synth
+
 e0_floorplan: $(E0_PIN_PREREQUISITE)
 	$(E0_FLOW) floorplan
 
@@ -76,10 +81,10 @@ e0_layout_checks: e0_gds
 e0_spare_check: e0_gds
 	$(E0_CHECK) check_spares
 
-early_e0: e0_place
+early_e0: e0_place e0_rtl_synth
 	signoff run signoff/cpm_rx_e0.toml --early $(E0_DIR)/flow/3_place.def --out $(BUILD)/signoff/early_e0
 
-signoff_timing_e0: e0_gds
+signoff_timing_e0: e0_gds e0_rtl_synth
 	signoff run signoff/cpm_rx_e0.toml --only slack,electrical --out $(BUILD)/signoff/timing_e0
 
 # Endpoints of E0's routed layout by class, as for C0
@@ -143,7 +148,7 @@ test_e0_edge_flops: e0_gds
 # the synthesized one by sign-off's equiv check, and the synthesized netlist equal to the RTL, every point proved, by
 # equivalence_synth_e0.
 .PHONY: equivalence_signoff_e0 equivalence_synth_e0
-equivalence_signoff_e0: e0_gds
+equivalence_signoff_e0: e0_gds e0_rtl_synth
 	signoff run signoff/cpm_rx_e0.toml --only equiv --out $(BUILD)/signoff/equiv_e0
 
 # E0's synthesized netlist against its RTL, every point proved
@@ -156,7 +161,7 @@ check_e0_layout: e0_layout_checks early_e0 signoff_timing_e0 equivalence_signoff
 check_e0: check_e0_function check_e0_layout
 
 # The release run of E0: its layout and checks, then every sign-off check against A0's pin order and ports
-signoff_e0: e0_rtl_checks e0_gate_check test_e0_gate_check e0_survivor_checks e0_layout_checks $(E0_DIR)/a0_final.def
+signoff_e0: e0_rtl_synth e0_rtl_checks e0_gate_check test_e0_gate_check e0_survivor_checks e0_layout_checks $(E0_DIR)/a0_final.def
 	signoff run signoff/cpm_rx_e0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpm_rx_e0
 
 # Pictures of E0's routed layout, of its units and of the congestion at global route of the clocked database (the

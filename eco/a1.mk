@@ -60,7 +60,7 @@ a1_signoff_layout: $(A1_LAYOUT_DIR)/final.gds
 A1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/a1/design.json"))["files"]))')
 .PHONY: a1_synth
 a1_synth: a1_rtl
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(A1_LAYOUT_DIR)/synth RTL_FILES="$(A1_RTL_FILES)"
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(A1_LAYOUT_DIR)/synth RTL_FILES="$(A1_RTL_FILES)" SYNTH_FILES="$(A1_RTL_FILES)"
 
 # The respin's whole run: its sources, synthesis and layout, the project's checks of the ECO, then every sign-off check
 .PHONY: signoff_a1

@@ -57,7 +57,7 @@ a2_signoff_layout: $(A2_LAYOUT_DIR)/final.gds
 A2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/a2/design.json"))["files"]))')
 .PHONY: a2_synth
 a2_synth: a2_rtl
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(A2_LAYOUT_DIR)/synth RTL_FILES="$(A2_RTL_FILES)"
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(A2_LAYOUT_DIR)/synth RTL_FILES="$(A2_RTL_FILES)" SYNTH_FILES="$(A2_RTL_FILES)"
 
 # Front end of the respin: every layer below Metal1 must match A0's, read as it stands
 .PHONY: xor_front_end_a2 test_xor_front_end_a2
@@ -77,18 +77,21 @@ test_xor_front_end_a2: $(A2_LAYOUT_DIR)/final.gds
 	@rm -f $(XOR_DIR)/a2_poly_moved.gds
 	@echo "test_xor_front_end_a2: PASS, the moved GatPoly shape is caught"
 
-# Spare cells taken by A1 and A2 and those left, with the figures in runs/spare_cells.csv beside the sign-off record
-SPARE_USAGE = python3 scripts/spare_usage.py --def cpm_rx=$(FLOW_DIR)/final.def --def cpm_rx_a1=$(A1_LAYOUT_DIR)/final.def
+# Spare cells taken by A0's register port ECO, A1 and A2 and those left, with the figures in runs/spare_cells.csv beside
+# the sign-off record. A0's layout as the flow finished it, before the ECO, is the first, with no spare in use.
+SPARE_USAGE = python3 scripts/spare_usage.py --def cpm_rx_before_port_eco=$(FLOW_DIR)/6_final.def --def cpm_rx=$(FLOW_DIR)/final.def \
+              --def cpm_rx_a1=$(A1_LAYOUT_DIR)/final.def
 .PHONY: spare_usage test_spare_usage
 spare_usage: $(A2_LAYOUT_DIR)/final.def
 	$(SPARE_USAGE) --def cpm_rx_a2=$(A2_LAYOUT_DIR)/final.def --csv runs/spare_cells.csv --groups $(A2_ECO_DIR)/spare_groups.csv
 
-# Failing case: A1 read as the first revision, which must use no spare cell, and A0 after it, which frees them
+# Failing case: A1 read as the first revision, which must use no spare cell (it holds A0's 19 and its own 86), and A0
+# after it, which frees A1's
 test_spare_usage: $(A1_LAYOUT_DIR)/final.def
 	@if python3 scripts/spare_usage.py --def cpm_rx_a1=$(A1_LAYOUT_DIR)/final.def --def cpm_rx=$(FLOW_DIR)/final.def \
 	  > $(A2_ECO_DIR)/spare_usage_bad.log; then echo "test_spare_usage: FAIL, A1 before A0 passed"; exit 1; fi
 	@grep -E "^(FAIL|spare_usage:)" $(A2_ECO_DIR)/spare_usage_bad.log
-	@grep -q "^FAIL cpm_rx_a1 already uses 86 spare cells" $(A2_ECO_DIR)/spare_usage_bad.log \
+	@grep -q "^FAIL cpm_rx_a1 already uses 105 spare cells" $(A2_ECO_DIR)/spare_usage_bad.log \
 	  && grep -q "^FAIL cpm_rx frees 86 spare cells" $(A2_ECO_DIR)/spare_usage_bad.log \
 	  || { echo "test_spare_usage: FAIL, the cells in use were not named"; exit 1; }
 	@echo "test_spare_usage: PASS, spare cells in use before the first respin and freed later are caught"

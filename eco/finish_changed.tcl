@@ -17,8 +17,20 @@ write_def $layout_dir/final.def
 write_verilog -remove_cells $fill_cells $layout_dir/final.v
 write_verilog -include_pwr_gnd $layout_dir/final_physical.v
 
-# Router's check of the whole layout
+# Router's check of the whole layout, and signal nets of two or more pins that have no wire
 drt::check_drc -output_file $eco_dir/check_drc.rpt
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "unrouted nets: [llength $unrouted]"
+if {[llength $unrouted]} {
+  error "$eco_name: [llength $unrouted] nets have no wire, such as [lindex $unrouted 0]"
+}
 
 # Parasitics
 set ::clock_tree_built 1

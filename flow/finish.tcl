@@ -1,4 +1,4 @@
-# Final stage: fill, final database, netlists and parasitics
+# Finishing stage: fill and the finished database
 
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
@@ -11,18 +11,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Database, layout and netlists
-# The database and DEF are written before extraction.
-write_db $::env(FLOW_DIR)/final.odb
-write_def $::env(FLOW_DIR)/final.def
-write_verilog -remove_cells $fill_cells $::env(FLOW_DIR)/final.v
-write_verilog -include_pwr_gnd $::env(FLOW_DIR)/final_physical.v
-
-# Parasitics
-set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
-extract_routed $::env(FLOW_DIR)/final
+# Finished database and layout, which the register port ECO takes to the final ones (eco/port_eco.tcl)
+write_db $::env(FLOW_DIR)/6_final.odb
+write_def $::env(FLOW_DIR)/6_final.def
 report_design_area
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3

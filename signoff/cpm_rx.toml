@@ -4,7 +4,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/synth/cpm_rx.v"
+# synth is the RTL synthesized as the layout's netlist was; equiv compares it with the netlist that the register
+# port ECO leaves.
+synth = "build/synth_rtl/cpm_rx.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 

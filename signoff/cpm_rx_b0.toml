@@ -5,7 +5,9 @@ name = "cpm_rx_b0"
 patience = 4
 
 [files]
-synth = "build/b0/synth/cpm_rx.v"
+# synth is the RTL synthesized as the layout's netlist was; equiv compares it with the netlist that the register
+# port ECO leaves.
+synth = "build/b0/synth_rtl/cpm_rx.v"
 def = "build/b0/flow/final.def"
 gds = "build/b0/flow/final.gds"
 

@@ -5,7 +5,9 @@ name = "cpm_rx_e0"
 patience = 4
 
 [files]
-synth = "build/e0/synth/cpm_rx.v"
+# synth is the RTL synthesized as the layout's netlist was; equiv compares it with the netlist that the register
+# port ECO leaves.
+synth = "build/e0/synth_rtl/cpm_rx.v"
 def = "build/e0/flow/final.def"
 gds = "build/e0/flow/final.gds"
 

@@ -2,7 +2,8 @@
 // raises a request level, the core side in clk performs one access per request level and answers
 // with an acknowledge level, and both levels cross through two-flop synchronizers. The held
 // fields and the core's read data have no functional reset and load only at fixed points of the
-// handshake, so a reset of either side can drop an access but never alter one.
+// handshake, and the held fields load only for a request that the host has raised anew, so a
+// reset of either side can drop an access or repeat it but never alter one.
 
 module reg_port (
   input  logic        reg_clk,
@@ -32,6 +33,7 @@ module reg_port (
   logic        held_we;
   logic [7:0]  held_addr;
   logic [31:0] held_wdata;
+  logic        request_taken;
   logic        shell_idle;
 
   // Core side
@@ -44,9 +46,17 @@ module reg_port (
   // may still be finishing an access that it saw just before the reset.
   assign shell_idle = shell_rst_n & ~request_level & ~acknowledge_seen & ~reg_ack;
 
+  // Request taken
+  // The flag has no reset, like the held fields: a request that the host still holds across a
+  // reset of either side is served again from the fields it loaded, not from the bus as it
+  // stands, which the host may change once reg_ack has risen.
+  always_ff @(posedge reg_clk) begin
+    request_taken <= reg_req & (request_taken | shell_idle);
+  end
+
   // Held request fields
   always_ff @(posedge reg_clk) begin
-    if (shell_idle && reg_req) begin
+    if (shell_idle && reg_req && !request_taken) begin
       held_we <= reg_we;
       held_addr <= reg_addr;
       held_wdata <= reg_wdata;
