@@ -24,7 +24,7 @@ PNR_CTS_ARGS := -max_skew 0.20 -no_gate_clones
 # C0 also builds the clock latencies that its tree script sets on the SRAM clock pins as skew.
 C0_PNR_CTS_ARGS := $(PNR_CTS_ARGS) -latency_as_skew
 
-# Equivalence of the synthesized netlist with the RTL
+# Equivalence of the RTL's synthesized netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs one level down.
 EQUIVALENCE_DIR = $(BUILD)/equivalence
 EQUIVALENCE_LIBS = $(abspath $(SLOW_LIB) $(MACRO_SLOW_LIBS))
@@ -33,13 +33,13 @@ empty :=
 space := $(empty) $(empty)
 EQUIVALENCE_LIB_LIST = $(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)'))
 
-equivalence: $(SYNTH_DIR)/$(DESIGN).v
+equivalence: rtl_synth
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/inputs
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --threads $(THREADS) \
 	  -o $(EQUIVALENCE_DIR)/inputs/ref.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/ref.log 2>&1
-	cp $(SYNTH_DIR)/$(DESIGN).v $(EQUIVALENCE_DIR)/inputs/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/inputs/stages
+	cp $(RTL_SYNTH_DIR)/$(DESIGN).v $(EQUIVALENCE_DIR)/inputs/net.v
+	cp -r $(RTL_SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/inputs/stages
 	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e 's|@THREADS@|$(THREADS)|' \
 	  tools/eqcheck.yaml.in > $(EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml
