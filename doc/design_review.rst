@@ -17,7 +17,8 @@ description and sign-off configuration, before its design work. Row D6 was found
 work, not by the reading. Rows E1 to E5 come from a reading of the plan of revision E0, C0
 in a smaller die, with its locked limits and C0's layouts, before its design work, and rows
 E6 to E10 from a reading of the plan of the closure of E0 (release 5.1) with 5.0's run
-records.
+records. Row S4 comes from a reading of the register port's RTL against the interface
+description after release 5.1, and its fix is in every revision.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +163,20 @@ records.
        length (80 ns) covers the other side's return to idle.
      - Bench run ``reset_reg`` (the shell reset swept over every cycle of a transfer) and
        ``reset_core``.
+   * - S4
+     - A write of 0x00000305 to CONTROL is acknowledged, the host then drives TAPS0_LO and
+       0x12345678 while it still holds ``reg_req``, as the handshake allows, and ``rst_n``
+       goes low for 80 ns three ``reg_clk`` cycles after ``reg_ack`` rose. The shell, idle
+       after the reset with ``reg_req`` high, loaded its held fields from the bus again, so
+       CONTROL read 0x00000808 and TAPS0_LO 0x12345678. With ``reg_rst_n`` alone TAPS0_LO
+       was written as well.
+     - high
+     - The held fields load only for a request raised anew: a flag without a reset
+       (``request_taken``) marks the fields as those of the request that is up, until
+       ``reg_req`` is seen low. A metal ECO from spare cells adds it to every revision's
+       layout.
+     - Bench runs ``reset_core`` and ``reset_reg``, each with a write held across the reset
+       and the bus changed after ``reg_ack``; both fail without the flag.
    * - T1
      - Respin A2. An outer start offset of 48 or 64 decodes every burst of the A2 cases to
        the same words and flags as 32, so a wrong constant in the RTL patch would pass the

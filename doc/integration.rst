@@ -122,9 +122,12 @@ release run (run record r12) gave 0.109% (1.30 mV) and 0.160% (1.92 mV) at 190.1
 Clocks
 ------
 
-``clk`` reaches 17,288 flops and the 21 clock pins of the SRAMs through the block's own
+``clk`` reaches 17,287 flops and the 21 clock pins of the SRAMs through the block's own
 tree. Each lane's flops and SRAMs sit behind that lane's clock gate. ``reg_clk`` reaches
-the 79 flops of the register port shell. The table gives the insertion delay from the
+the 80 flops of the register port shell. Before release 5.2 the counts were 17,288 and 79:
+the shell's request flag is a spare flop that the register port ECO moved from a ``clk``
+leaf to a ``reg_clk`` leaf. The table below was measured on the layouts of release 1.0,
+before that move, and was not measured again. The table gives the insertion delay from the
 block's clock pin in mode ``func``, taken midway between the early and late arrival of the
 5% OCV derates. It was measured with ``scripts/clock_latency.tcl``, which reads each
 layout's DEF and one corner's SPEF in a session of its own (slow 1.08 V 125 C, typical
@@ -202,9 +205,13 @@ reg_rst_n    the register port shell          a held ``reg_req`` is taken at the
 A core reset alone loses every sample, burst and word in flight, starts the sequence
 numbers and counters again at 0 and returns every register to its reset value. Because it
 also resets the shell, a register access in flight is dropped and repeated once after the
-reset if the host still holds ``reg_req``. A register port reset alone only returns the
-shell to idle and lowers ``reg_ack``, and an access in flight is then either performed with
-its own address and data or not at all. Samples and words are not affected.
+reset if the host still holds ``reg_req``, with the address, direction and data that it was
+raised with, even where the host has changed the bus since ``reg_ack`` rose. A register port
+reset alone only returns the shell to idle and lowers ``reg_ack``. An access in flight is
+then either performed with its own address and data or not at all, and a request still held
+after the release is served again with its own address and data. Samples and words are not
+affected. Revisions before release 5.2 served a request held across a reset with the bus as
+it then stood (see "Register port request flag").
 
 Scan
 ----
@@ -212,9 +219,12 @@ Scan
 Every flop is a scan flop, on one of 16 chains stitched by placement. Chains 0 to 14 shift
 on ``clk`` and chain 15 on ``reg_clk``, so no chain mixes the two clocks. Chain ``k`` runs
 from ``scan_in[k]`` to ``scan_out[k]``, and every chain is true (not inverted). The lengths
-below were traced from A0's routed netlist with the chain tracer of the scan shift check
-(``make scan_shift``), and A1's netlist gives the same chains. The count includes the two
-spare flops of every spare-cell group (282 in all), which are on the chains already.
+below were traced from A0's routed netlist of release 5.2 with the chain tracer of the scan
+shift check (``make scan_shift``), and A1's netlist gives the same chains. The count
+includes the two spare flops of every spare-cell group (282 in all), which are on the chains
+already. One of them is the register port's request flag, which the register port ECO moved
+from chain 14 to chain 15, just ahead of a held field; before release 5.2 those chains had
+1,162 and 79 flops.
 
 =====  =======  ======  ======
 chain  clock    flops   spare
@@ -233,8 +243,8 @@ chain  clock    flops   spare
 11     clk      1,147   14
 12     clk      1,162   28
 13     clk      1,144   10
-14     clk      1,162   28
-15     reg_clk  79      0
+14     clk      1,161   27
+15     reg_clk  80      1
 all             17,367  282
 =====  =======  ======  ======
 
@@ -247,6 +257,33 @@ controls every reset. With the longest chain at 1,172 flops, one load and unload
 each way from the mean clock arrival. In functional operation both controls must be held
 low. Only the modes ``func`` and ``shift`` are timed, so capture with ``scan_en`` low and
 ``test_mode`` high is not a mode of its own in the views.
+
+Register port request flag
+--------------------------
+
+Release 5.2 changes the register port shell of every revision, so that a request that the
+host holds across a reset of either side is served again with the address, direction and
+data that it was raised with (interface description, "Register port" and "Resets";
+specification, "Register port request flag"). Nothing changes at the pins or in the
+register map. Each revision takes the shell's request flag by a metal-only ECO on its closed
+layout, from its spare cells: no cell is added, moved or resized, and every layer below
+Metal1 is that of the layout before.
+
+=========  ==========================  ===========  =====================
+revision   request flag                spare cells  chain 15, chain 14
+=========  ==========================  ===========  =====================
+A0         spare_grid_1_0_sdfrbpq_1    19           80, 1,161
+B0         spare_grid_0_0_sdfrbpq_1    20           80, 1,212
+C0         spare_grid_0_0_sdfrbpq_1    20           80, 1,156
+D0         spare_grid_0_0_sdfrbpq_1    20           80, 796
+E0         spare_grid_0_0_sdfrbpq_1    19           80, 1,152
+=========  ==========================  ===========  =====================
+
+The flag comes off chain 14 in every revision and stands on the shell chain, chain 15, just
+ahead of a held field. A1 and A2 are built on A0's layout with the flag. The ECO changes 38
+to 41 nets beside the register port and the spare groups that it draws on. Where a figure in
+the sections below does not name release 5.2, it was taken from the layout before the ECO;
+the README gives each revision's sign-off figures of release 5.2.
 
 Respin A1
 ---------
@@ -280,10 +317,10 @@ Spare cells after A1
 A0 has 141 spare groups of 25 cells each, 3,525 cells in all. Each group holds 2
 ``sdfrbpq_1`` scan flops on the lane's gated clock and chain, 4 ``nand2_1``, 4 ``nor2_1``,
 2 ``a21oi_1``, 2 ``o21ai_1``, 2 ``a21o_1``, 2 ``xor2_1``, 1 ``mux2_1``, 2 ``inv_1``,
-1 ``inv_4``, 2 ``buf_2`` and 1 ``buf_4`` (all ``sg13g2_``), with tied inputs. A1 uses 86 of
-them, which leaves 3,439. The places below are group centres. The counts were taken from
-A1's DEF (a spare counts as free while all its inputs are on its group's tie cells), and
-they agree with the ECO's own list of the cells it rewired.
+1 ``inv_4``, 2 ``buf_2`` and 1 ``buf_4`` (all ``sg13g2_``), with tied inputs. A0's register
+port ECO takes 19 of them and A1 86, which leaves 3,420. The places below are group centres.
+The counts were taken from A1's DEF (a spare counts as free while all its inputs are on its
+group's tie cells), and they agree with the ECOs' own lists of the cells they rewired.
 
 =======================  =================  ==================================================
 group                    centre x, y (um)   left after A1
@@ -294,6 +331,12 @@ spare_acs_lane2          1,984, 429         all 25
 spare_decision_lane0     2,046, 1,189       7: nand2, a21oi, o21ai, xor2, mux2, buf_2, buf_4
 spare_decision_lane1     2,347, 1,257       7: nand2, a21oi, o21ai, xor2, mux2, buf_2, buf_4
 spare_decision_lane2     2,223, 987         8: as lane 0, and one inv_1
+spare_grid_1             253, 100           17 (register port ECO), flag, gates, 3 buffers
+spare_grid_0             91, 99             22 (register port ECO), no buffer left
+spare_grid_2             417, 100           22 (register port ECO), no buffer left
+spare_grid_8             254, 264           22 (register port ECO), no buffer left
+spare_grid_7             91, 263            24 (register port ECO), a buf_2, the buf_4 left
+spare_grid_9             417, 263           24 (register port ECO), a buf_2, the buf_4 left
 spare_grid_25            1,074, 427         22, no buffer left
 spare_grid_26            1,237, 421         22, no buffer left
 spare_grid_40            2,215, 592         22, no buffer left
@@ -312,16 +355,17 @@ spare_grid_102           1,394, 1,571       24, one buf_2 and the buf_4 left
 spare_grid_104           1,726, 1,565       24, one buf_2 and the buf_4 left
 spare_grid_105           1,888, 1,571       24, one buf_2 and the buf_4 left
 spare_grid_117           1,400, 1,731       24, one buf_2 and the buf_4 left
-other 117 grid groups    see below          all 25
+other 111 grid groups    see below          all 25
 =======================  =================  ==================================================
 
 No spare flop is left beside the decision registers, since A1 takes both flops of each of
 those groups. The grid groups ``spare_grid_0`` to ``spare_grid_134`` are placed around the
 points of a grid of 18 columns by 12 rows, 163.44 um apart in x and 163.49 um in y, from
 x = 93.24 um, y = 93.08 um. They are numbered row by row from the south-west corner, and
-the points that fall on a macro, its halo or 20 um around it are left out. Note that the
-ECO found 90 spare output pins covered by A0's wiring on every Metal2 track, so a later
-metal-only change can reach those cells only if it moves other wires.
+the points that fall on a macro, its halo or 20 um around it are left out. Note that A0's
+register port ECO found 90 spare output pins covered by A0's wiring on every Metal2 track,
+and A1's ECO 89, so a later metal-only change can reach those cells only if it moves other
+wires.
 
 Respin A2
 ---------
@@ -349,9 +393,10 @@ at the slow corner, hold slack of +0.093 ns at the fast corner in both modes, an
 Spare cells after A2
 ~~~~~~~~~~~~~~~~~~~~
 
-A2 takes 7 more spare cells, 3 ``a21o_1``, 3 ``buf_2`` and one ``inv_1``, which leaves 3,432
-of the 3,525. ``make spare_usage`` counts them from the three DEFs with the same rule as
-above and writes every group's centre and free cells to ``build/a2_eco/spare_groups.csv``.
+A2 takes 7 more spare cells, 3 ``a21o_1``, 3 ``buf_2`` and one ``inv_1``, which leaves 3,413
+of the 3,525. ``make spare_usage`` counts them from the four DEFs (A0 before and after its
+register port ECO, A1 and A2) with the same rule as above and writes every group's centre
+and free cells to ``build/a2_eco/spare_groups.csv``.
 The groups that A2 draws on are listed below. Every other group is as A1 left it.
 
 ================  =================  ===========================================

@@ -2316,3 +2316,88 @@ proved against the RTL with every point. The direct proof of the routed netlist 
 RTL, which A0 to D0 run, did not end for E0 (run r21): from a power-up where a copy's latch
 and its original's differ, the outputs may differ until the first edge, and the prover found
 no difference after reset but could not decide the rest within its budget.
+
+Register port request flag
+--------------------------
+
+The register port shell holds the host's address, direction and write data for the core
+(interface description, "Register port"). It used to load them whenever the handshake was
+idle with ``reg_req`` high. Either reset leaves the shell idle, while the host may hold
+``reg_req`` through it and, once ``reg_ack`` has risen, drive another address and value, so
+the request was served again with the bus as it then stood (design review, S4). The shell
+now keeps a flag without a reset, like the held fields:
+
+.. code-block:: text
+
+   request_taken <= reg_req & (request_taken | shell_idle)
+   held fields load on shell_idle & reg_req & !request_taken
+
+The edge that takes a request sets the flag, and the first edge that sees ``reg_req`` low
+clears it, so through a reset of either side it still marks the held fields as those of the
+request that is up. Every revision's RTL carries the flag: A0's, and with it A1's and A2's
+patched copies, B0's, C0's, D0's and E0's.
+
+Metal ECO
+~~~~~~~~~
+
+Every revision was closed and signed off before the flag, so we add it to each finished
+database by a metal-only ECO (``eco/port_eco.tcl``), in a stage of the flow after the
+finishing one, and keep the closed placement and route. The layout's netlist is synthesized
+from the shell as it stood (``eco/port/reg_port_frozen.sv``), and each finished layout
+rebuilds byte for byte. The ECO works from the netlist by query:
+
+- The enable root is the net that, above buffers and inverters, reaches the next-state
+  logic of all 41 held field registers, the one with the largest tree (83 loads in A0).
+  Synthesis made it ``!(shell_idle & reg_req)`` in every revision. Its loads move to
+  ``hold | request_taken``, made by a spare NOR and inverter (``inv_4``), so the tree keeps
+  its shape. The request level's own next-state gate, which reads the same tree, goes back
+  onto the root.
+- The flag is a spare scan flop of the group nearest the held fields. Its clock pin leaves
+  its lane gate's leaf for the shell clock leaf of the nearest held field that has room, and
+  it leaves its lane's scan chain for the shell chain, just ahead of the nearest held field.
+  Its reset pin stays on the group's tie-high.
+- Two spare NANDs make the flag's next state, with ``reg_req`` taken behind the delay cells
+  that the flow put on it for hold.
+- The flag's output passes twelve spare buffers (``buf_2`` and ``buf_4``, from the groups
+  nearest the flag) before it reaches the NOR, the NANDs and the next flop of the chain.
+  Those paths would otherwise be a few gates long, about 0.37 ns short of hold against
+  ``reg_clk``'s 0.6 ns uncertainty, where the shell's other paths carry delay cells of
+  their own. Plain buffers keep the chain traceable by the scan shift check.
+
+The changed nets are routed with every other wire held (``eco/route_changed.tcl``). The
+stage stops on any violation of that route, on any marker of the router's check of the
+whole layout and on any signal net without a wire. A spare output that the held wires shut
+in stops the route, and the ECO then runs again without that cell (B0 passed over one
+buffer). No cell is added, moved or resized.
+
+===========  =============  =========  =====  =====  ===========================
+revision     spare group    distance   cells  nets   routed setup, hold (ns)
+===========  =============  =========  =====  =====  ===========================
+A0           spare_grid_1   28.5 um    19     38     +0.632, +0.093
+B0           spare_grid_0   70.4 um    20     41     +0.582, +0.099
+C0           spare_grid_0   84.1 um    20     39     +0.182, +0.069
+D0           spare_grid_0   53.4 um    20     39     +0.124, +0.068
+E0           spare_grid_0   108.3 um   19     38     +0.038, +0.072
+===========  =============  =========  =====  =====  ===========================
+
+Distance is from the spare group to the centre of the held fields, cells are the spare
+cells taken (two more than 17 where a hop of the delay line of over 250 um takes a buffer
+at its start), and nets are the nets changed. The routed slacks are the flow's timer's
+after the ECO. Setup is as before it in every revision, and so is hold in A0, C0 and E0. In
+B0 hold fell by 8 ps, and in D0 by 35 ps to +0.068 ns, set by the flag's own input and by
+the request level's, whose gate now reads the root two buffers earlier. A1 and A2
+are built on A0's database with the flag, and their ECOs take their own spare cells as
+before (``make spare_usage``).
+
+Verification of the flag
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's ``reset_core`` and ``reset_reg`` runs each end with a write of CONTROL held
+across a reset of their domain at minimum length, three ``reg_clk`` cycles after
+``reg_ack`` rose, with TAPS0_LO and 0x12345678 on the bus from the edge after ``reg_ack``.
+The held write must come back at the sixth or seventh edge after the release, CONTROL must
+read as written and TAPS0_LO as it was. Both runs fail on the shell without the flag. Each
+routed netlist is proved equal to its mended RTL with every point: A0 to D0, A1 and A2
+directly, E0 by sign-off's ``equiv`` check against its RTL's synthesized netlist and that
+netlist against the RTL. The scan shift check flushes every chain of every revision, the
+shell chain one flop longer.
