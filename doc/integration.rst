@@ -602,8 +602,9 @@ and the ports (run record r17). What changes for the chip:
 - Two lanes. The descriptor's lane field (``dec_desc[15:14]``) reads only 0 or 1, so
   ``dec_desc[15]`` is always 0. STATUS has two lane-busy bits (1:0), and bit 2 reads 0.
   The ID register reads 0x43504D32 (revision field 3, lane field 2). At most six bursts
-  are in the block between their first sample and their last word (interface description,
-  "Revision D0").
+  hold a buffer or a decision register, the output order queue never fills, and up to
+  eight bursts of one word are in the block while the output is stalled (interface
+  description, "Lane choice").
 - The clock insertion delay, the power and the spare groups, below (release 5.1).
 
 Outline and pins of D0

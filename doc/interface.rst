@@ -70,10 +70,11 @@ sob and eob on one sample                one sample, so ``N = 1``, error flag 1
 sob inside a burst (eob missing)         the open burst ends with the sample before, as if
                                          that had eob (odd count rule applies), error flag
                                          1; the new sob starts the next burst
-more than 1,024 samples                  the burst ends after sample 1,024 (``N = 512``)
-                                         with error flag 1; the samples after it up to and
-                                         including the next eob are dropped and counted,
-                                         and a sob before that eob starts the next burst
+1,024 samples with no eob on the last    the burst ends at sample 1,024 (``N = 512``) with
+                                         error flag 1, whether or not more follow; the
+                                         samples after it up to and including the next eob
+                                         are dropped and counted, and a sob before that eob
+                                         starts the next burst
 sample outside a burst (sob missing)     dropped and counted, no output
 eob outside a burst                      dropped and counted
 =======================================  ===================================================
@@ -84,11 +85,12 @@ Configuration capture
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each burst uses the active configuration (taps, observation shift, permutation
-parameters, iteration count, start parity) that is in force in the cycle of its first
-sample's transfer at the port. A commit that takes effect in the same cycle as that
-transfer applies to the following bursts, not to this one. The configuration is kept with
-the burst until its last word has left, so commits never affect a burst that has started,
-even one waiting in the skid buffer for a free lane.
+parameters, iteration count, start parity) that stands just after the ``clk`` edge of its
+first sample's transfer at the port. A first sample that moves at the edge at which a
+COMMIT access is performed, or earlier, takes the old set, and one that moves at the next
+edge, where the copy lands, or later takes the new one. The configuration is kept with the
+burst until its last word has left, so commits never affect a burst that has started, even
+one waiting in the skid buffer for a free lane.
 
 Lane choice
 ~~~~~~~~~~~
@@ -97,10 +99,13 @@ A starting burst goes to a lane with both observation buffers free, the lowest-n
 such lane first, else to a lane with one free buffer, again the lowest-numbered first. If
 no buffer is free the burst waits in the two-entry skid buffer and ``smp_ready`` falls. A
 lane can hold one decoded burst and two loaded ones. With three lanes at most eight bursts
-are in the block between their first sample and their last word, the depth of the output
-order queue, and a ninth waits like a burst with no free buffer. D0 has two lanes, so at
-most six bursts are in it, the order queue never fills, and a seventh burst waits for a
-free buffer.
+have left the skid buffer and not yet had their last word fetched by the output unit, the
+depth of the output order queue, and a ninth waits like a burst with no free buffer. The
+output register and its skid entry hold the words of up to two more bursts, so up to ten
+bursts of one word are in the block while the output is stalled. D0 has two lanes, so at
+most six bursts hold a buffer or a decision register, the order queue never fills, a
+seventh burst waits for a free buffer, and up to eight bursts of one word are in the block
+while the output is stalled.
 
 Output interface
 ----------------
@@ -186,8 +191,9 @@ never turn an access into one with another address or value.
 Registers
 ~~~~~~~~~
 
-Addresses are word addresses. Unlisted addresses read as zero and ignore writes. Writes to
-read-only registers are ignored. The staging registers take effect together on a commit.
+Addresses are word addresses. Unlisted addresses read as zero and ignore writes, and bits
+that the table does not name read as zero and ignore writes. Writes to read-only registers
+are ignored. The staging registers take effect together on a commit.
 
 =======  ============  ====  ==========================================================
 addr     name          type  contents (reset value)
@@ -203,10 +209,11 @@ addr     name          type  contents (reset value)
 0x06     TAPS1_LO      RW    pulse 1 taps 0 to 3 (0); staging
 0x07     TAPS1_HI      RW    pulse 1 taps 4 to 7 (0); staging
 0x08     COMMIT        WO    writing 1 to bit 0 copies every staging register to its
-                             active copy in the cycle after the access; reads as 0
-0x09     STATUS        RO    LANES-1:0 lane busy (until its last word has left the
-                             port), 16 a burst is open at the input; bits 2:0 in A0 to
-                             C0 and E0, bits 1:0 in D0, where bit 2 reads 0
+                             active copy at the ``clk`` edge after the access; reads as 0
+0x09     STATUS        RO    LANES-1:0 lane busy, 16 a burst is open (its first sample
+                             has left the skid buffer and its last has not; 0 while the
+                             samples after a burst cut at 1,024 are dropped); bits 2:0
+                             in A0 to C0 and E0, bits 1:0 in D0, where bit 2 reads 0
 0x0A     BURSTS_IN     RO    bursts started, modulo 2^32 (0)
 0x0B     BURSTS_OUT    RO    bursts whose last word has left (0)
 0x0C     ERRORS        RO    bursts with the error flag (0)
@@ -224,23 +231,27 @@ every interface of this description keeps its protocol and its port budgets in
 nanoseconds.
 
 Forced bits. A write of 0 to the iteration count stores 1. Bit 0 of ``f1`` always reads 1
-and bit 16 (bit 0 of ``f2``) always reads 0, so every stored setting is a permutation. A
-lane is busy from its wake-up before a burst's first sample until its last burst's last
-word has left.
+and bit 16 (bit 0 of ``f2``) always reads 0, so every stored setting is a permutation.
+
+A sample leaves the two-entry skid buffer at the ``clk`` edge after its transfer, or later
+while a first sample ahead of it waits there for a free buffer. A burst starts or ends,
+STATUS bit 16 and its lane's busy bit are set, and a sample is dropped, at the edge at which
+the sample concerned leaves, and BURSTS_IN, ERRORS and DROPPED count one edge later.
+BURSTS_OUT counts one edge after the transfer of a burst's last word, and a lane's busy bit
+clears at the transfer of its last burst's last word. A read returns the values that stand
+just before the core edge at which it is performed.
 
 Meeting requests
 ~~~~~~~~~~~~~~~~
 
-- A commit and a first-sample transfer in the same cycle: the burst takes the old active
-  set. The commit has taken effect when ``reg_ack`` rises, and every burst whose first
-  sample moves after that takes the new set.
+- A commit and a first-sample transfer: the burst takes the set that "Configuration
+  capture" gives. The commit has taken effect when ``reg_ack`` rises, and every burst whose
+  first sample moves after that takes the new set.
 - Two bursts that end with the error flag in one cycle: ERRORS counts both, the second a
   cycle later.
 - A counter read and its increment in the same cycle: the read returns the value before
   the increment.
-- A burst's error flag, the ERRORS count and BURSTS_IN are updated when the burst ends or
-  starts at the input; BURSTS_OUT when its last word leaves. Their order against a read in
-  another cycle is that of the cycles.
+- Counters and STATUS against a read: at the edges given under "Registers".
 - Two lanes whose bursts finish in the same cycle: the output order is the sequence order
   and does not depend on which lane finished first.
 - Register accesses are serial by the handshake, so two accesses never meet.

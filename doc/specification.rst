@@ -27,7 +27,8 @@ samples                       10-bit signed I and Q, two per symbol, one a trans
 filter                        two real pulses, eight 8-bit signed taps each
 observations                  8-bit I and Q per pulse, 32 bits a symbol, two a word
 inner trellis                 8 states, 4 branches a state, one step a symbol
-outer code                    8 states, rate 1/2, generators 15 and 17 (octal)
+outer code                    8 states, rate 1/2, generators 15 and 17 (octal, least
+                              significant bit on the current input)
 state metrics                 8 bits, modulo 256, eight a step (64 bits)
 extrinsic LLRs                8 bits signed, one pair a symbol (16 bits)
 iterations (I)                1 to 15, rated at 8
@@ -162,8 +163,8 @@ both start parities.
 Outer code
 ----------
 
-The outer encoder is the feed-forward rate-1/2 code with generators 15 and 17 (octal),
-started in state zero and not terminated. Its state entering step ``k`` is
+The outer encoder is the feed-forward rate-1/2 code with generators 15 and 17 (octal,
+least significant bit on the current input), started in state zero and not terminated. Its state entering step ``k`` is
 ``T = 4*u[k-1] + 2*u[k-2] + u[k-3]``. Information bit ``u = u[k]`` gives
 
     ``c1 = u xor u[k-2] xor u[k-3]``, ``c2 = u xor u[k-1] xor u[k-2] xor u[k-3]``,
