@@ -234,8 +234,8 @@ diagnosis and what followed.
    * - :doc:`r22_release_5_2`
      - 27f83c3 to 015ee96 (A0 to E0)
      - register port ECO on every closed layout, routed netlists proved equal to the mended
-       RTL, record renewed; release sign-off PASS for A0 (30 passed), A1 and E0 (31 each) at
-       015ee96, not run for A2, B0, C0 and D0
+       RTL, record renewed; release sign-off PASS for A0 (30 passed), A1, A2 and E0 (31 each) at
+       015ee96, not run for B0, C0 and D0
      - +0.632 (A0), +0.038 (E0)
      - 0
      - +0.093 (A0), +0.068 (C0, D0)

@@ -255,6 +255,14 @@ earlier sign-off steps had been stopped for want of memory, run alone (2,491 s):
 The goals read 16,681 lane cycles, 120.1 us, 112.34 mW and 29,841 nJ. E0's final DEF is
 23a86ead... in the release clone, as in CI's dry run and the working build.
 
+A2, ``make signoff_a2 THREADS=8 SIGNOFF_FLAGS=--release`` in A0's clone, its prerequisites
+and sign-off in 3,430 s::
+
+    PASS  frozen       7 of 7 items passed, 784 s
+    PASS  rtl          7 of 7 items passed, 1981 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cpm_rx_a2: 31 passed; not applicable: rebuilt, levels, faults
+
 Figures of the release runs
 ---------------------------
 
@@ -263,6 +271,7 @@ revision  verdict  setup     hold      power (mW)  energy (nJ)  IR VDD, VSS (%) 
 ========  =======  ========  ========  ==========  ===========  =================  ========
 A0        PASS     +0.632    +0.093    190.84      56,320       0.107, 0.159       clean
 A1        PASS     +0.635    +0.093    190.07      56,094       0.107, 0.159       clean
+A2        PASS     +0.635    +0.093    190.10      56,101       0.109, 0.160       clean
 E0        PASS     +0.038    +0.072    112.34      29,841       0.125, 0.095       clean
 ========  =======  ========  ========  ==========  ===========  =================  ========
 
