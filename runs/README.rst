@@ -232,10 +232,10 @@ diagnosis and what followed.
      - 0 (DRC and LVS pass)
      - 2.231 mm2 of cells, 5.23 mm2 die, 112.33 mW and 29,839 nJ on the workload
    * - :doc:`r22_release_5_2`
-     - 27f83c3 to 015ee96 (A0 to E0)
+     - 27f83c3 to 015ee96, 7d972e0 (A0 to E0)
      - register port ECO on every closed layout, routed netlists proved equal to the mended
        RTL, record renewed; release sign-off PASS for A0 (30 passed), A1, A2 and E0 (31 each) at
-       015ee96, not run for B0, C0 and D0
+       015ee96, and for B0, C0 and D0 (31 each) at 7d972e0; hand-off views rebuilt and checked
      - +0.632 (A0), +0.038 (E0)
      - 0
      - +0.093 (A0), +0.068 (C0, D0)

@@ -29,16 +29,19 @@ them at 7.2 ns with under 0.2 ns of slack, so each closed database takes the fla
 ECO instead, from the spare cells that the floorplan keeps for such changes.
 
 The layout's netlist is synthesized from the shell as it stood (``eco/port/``), and the
-finished DEF of every revision rebuilds byte for byte with the released one before the ECO:
+finished DEF of every revision rebuilds byte for byte with the released one before the ECO.
+The final DEF after the ECO (SHA-256, first eight digits) is the same in the working build
+as in the release clones (A0's as built for the pins of B0's, C0's and D0's release runs) and
+in CI's dry run (A0, E0):
 
 ========  ==============  ====================
 revision  finished DEF    after the ECO
 ========  ==============  ====================
-A0        f4928484...     see the release runs
-B0        8c141b0d...
-C0        f1498f25...
-D0        1371a741...
-E0        b3f79d4c...
+A0        f4928484...     3be7c5d6...
+B0        8c141b0d...     XXB0...
+C0        f1498f25...     761d0138...
+D0        1371a741...     ab5ad748...
+E0        b3f79d4c...     23a86ead...
 ========  ==============  ====================
 
 ECO attempts
@@ -106,8 +109,8 @@ E0 (the 5 layers that hold shapes equal and the other 79 empty in both, 41 to 78
 
     xor_front_end: PASS, 5 front-end layers equal (Activ.drawing, GatPoly.drawing, Cont.drawing, pSD.drawing, NWell.drawing), in 65 s
 
-A1's own XOR against A0's layout of release 5.2 passed in CI's dry run and in A1's release
-run; A2's runs in its release target, which was not run for release 5.2.
+A1's and A2's own XOR against A0's layout of release 5.2 passed in CI's dry run (A1) and in
+their release runs.
 
 Equivalence
 -----------
@@ -177,15 +180,70 @@ A1 c1a62409..., A2 4000c4b9..., E0 before the ECO b3f79d4c..., after it 23a86ead
 Release runs
 ------------
 
-The release runs ran at 015ee96 in clones of that commit, each with a build folder of its
-own under /var/cache that started empty at b049b04 (the clones were moved on to 015ee96,
-which changes only the record and documents, so no stage's inputs changed). Two sign-off
-runs side by side, and then one beside a third one's prerequisites, took the machine's
-47 GB: the kernel stopped E0's sign-off twice for want of memory (after 1,240 s and
-2,621 s, each time with every check passed that had finished), so the runs were then made
-one at a time, A2's last beside E0's end with its processes marked to be stopped first. The
-runs of B0, C0 and D0 did not fit in this release's time. D0's prerequisites of ``make
-signoff_d0`` passed in its clone in 420 s.
+The release runs of A0, A1, A2 and E0 ran at 015ee96 in clones of that commit, each with a
+build folder of its own under /var/cache that started empty at b049b04 (the clones were
+moved on to 015ee96, which changes only the record and documents, so no stage's inputs
+changed). Two sign-off runs side by side, and then one beside a third one's prerequisites,
+took the machine's 47 GB: the kernel stopped E0's sign-off twice for want of memory (after
+1,240 s and 2,621 s, each time with every check passed that had finished), so the runs were
+then made one at a time, A2's last beside E0's end with its processes marked to be stopped
+first.
+
+The release runs of B0, C0 and D0 ran later at 7d972e0, which changes only documents after
+015ee96, each in a clone of that commit with a build folder of its own under /var/cache that
+started empty. D0's first run made the whole release target at once (``make signoff_d0
+THREADS=8 SIGNOFF_FLAGS=--release``); in C0's and B0's clones the release target's
+prerequisites (the layout, its checks and its routed proof) were made first, THREADS=8, and
+then the whole target, which ran its project checks again before sign-off. D0's first run
+was made in a clone placed where sign-off finds no locked limits to compare; it passed every
+other check (30 passed, ``lock`` not applicable) and the target was made again in the same
+clone moved beside the project's checkout, where ``lock`` compares them (C0's and B0's
+clones were moved there before their runs). The runs were
+made one at a time but for B0's start beside D0's second run (the machine kept at least
+10 GB free).
+
+C0, ``make signoff_c0 THREADS=8 SIGNOFF_FLAGS=--release`` (project checks again, then
+sign-off; the last check, ``rtl``, ended at 2,174 s)::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  frozen       4 of 4 items passed, 733 s
+    PASS  ir           2 of 2 items passed, 1392 s
+    PASS  routing      6 of 6 items passed, 1510 s
+    PASS  mutants      2 of 2 items passed, 1706 s
+    PASS  drc          3 of 3 items passed, 1838 s
+    PASS  lvs          12 of 12 items passed, 1886 s
+    PASS  rtl          7 of 7 items passed, 2174 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cpm_rx_c0: 31 passed; not applicable: rebuilt, levels, faults
+
+D0, the same target (``make signoff_d0``), second run; ``rtl`` ended at 1,326 s::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  frozen       2 of 2 items passed, 656 s
+    PASS  ir           2 of 2 items passed, 994 s
+    PASS  drc          3 of 3 items passed, 1130 s
+    PASS  lvs          12 of 12 items passed, 1224 s
+    PASS  rtl          7 of 7 items passed, 1326 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cpm_rx_d0: 31 passed; not applicable: rebuilt, levels, faults
+
+B0, ``make signoff_b0``; ``rtl`` ended at 2,065 s::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 705 s
+    PASS  ir           2 of 2 items passed, 1313 s
+    PASS  lvs          12 of 12 items passed, 1594 s
+    PASS  drc          3 of 3 items passed, 1695 s
+    PASS  rtl          7 of 7 items passed, 2065 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cpm_rx_b0: 31 passed; not applicable: rebuilt, levels, faults
+
+The goals read 16,681 lane cycles in each, 120.1 us in C0 and D0, and D0's die 4.0105e+06
+um2 against its bound of 4.16e+06. The final DEFs after the ECO are those of the table at the top of this
+record.
 
 A0, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` (prerequisites, then sign-off in
 2,560 s)::
@@ -263,6 +321,17 @@ and sign-off in 3,430 s::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS cpm_rx_a2: 31 passed; not applicable: rebuilt, levels, faults
 
+Hand-off views
+--------------
+
+``make release_views`` ran in the working build at 7d972e0 (not in a clone of its own),
+whose final DEFs after the ECO are those of the table at the top of this record: the views of
+A0, A1, A2, B0, C0, D0 and E0 were built from the layouts with the flag and each passed its
+checks (``views: PASS`` of the SDC views and timing models, ``layout views: PASS``), and the
+failing cases were caught (``test_check_views``: the other layout, the helper, the two-corner
+fast model, the moved pin, the TopMetal2 shape and the missing views; ``test_check_views_d0``
+and ``test_check_views_e0``: the other revision's views fail the pin section).
+
 Figures of the release runs
 ---------------------------
 
@@ -272,6 +341,9 @@ revision  verdict  setup     hold      power (mW)  energy (nJ)  IR VDD, VSS (%) 
 A0        PASS     +0.632    +0.093    190.84      56,320       0.107, 0.159       clean
 A1        PASS     +0.635    +0.093    190.07      56,094       0.107, 0.159       clean
 A2        PASS     +0.635    +0.093    190.10      56,101       0.109, 0.160       clean
+B0        PASS     +0.584    +0.099    103.14      30,437       0.093, 0.075       clean
+C0        PASS     +0.182    +0.068    110.88      29,452       0.148, 0.080       clean
+D0        PASS     +0.126    +0.068    78.94       29,870       0.082, 0.089       clean
 E0        PASS     +0.038    +0.072    112.34      29,841       0.125, 0.095       clean
 ========  =======  ========  ========  ==========  ===========  =================  ========
 
