@@ -85,20 +85,14 @@ hold, fast corner                  +0.093 ns   +0.093 ns
 =================================  ==========  ==========
 
 ``make equivalence_routed_a1`` proves A1's routed netlist equal to the patched RTL with scan held
-off, in 14 s::
-
-    Verdict: EQUIVALENT (exit 0) ... mode replace, with registers free ... scan_en=0, test_mode=0
+off, in 14 s (the checker's verdict is among the log excerpts of ``tools/README.rst``).
 
 Start state 5 (``make equivalence_routed_a1 A1_START_STATE=5 A1_ECO_DIR=build/a1_eco/state5
 A1_LAYOUT_DIR=build/a1_eco/state5/a1``) moves only the offset cell (``u_offset_bit_s5``). Its layout
 has the same 635,638 components at the same places, 174 changed nets, a clean route and the same
 flow slack, and it is proved equal to the RTL copy for state 5. As the failing case, the state 5
-netlist against the state 0 RTL gives::
-
-    Found difference for PO: gen_lane[0].u_lane.u_metric.u_macro.A_DIN[45]
-    Verdict: NOT-EQUIVALENT (exit 1)
-
-which is bit 5 of slot 5 of the metric store write.
+netlist against the state 0 RTL is not equal, with its first difference at the metric store's
+write data ``gen_lane[0].u_lane.u_metric.u_macro.A_DIN[45]``, which is bit 5 of slot 5.
 
 Later runs
 ----------

@@ -38,7 +38,7 @@ in CI's dry run (A0, E0):
 revision  finished DEF    after the ECO
 ========  ==============  ====================
 A0        f4928484...     3be7c5d6...
-B0        8c141b0d...     XXB0...
+B0        8c141b0d...     65de908b...
 C0        f1498f25...     761d0138...
 D0        1371a741...     ab5ad748...
 E0        b3f79d4c...     23a86ead...
@@ -324,13 +324,52 @@ and sign-off in 3,430 s::
 Hand-off views
 --------------
 
-``make release_views`` ran in the working build at 7d972e0 (not in a clone of its own),
-whose final DEFs after the ECO are those of the table at the top of this record: the views of
-A0, A1, A2, B0, C0, D0 and E0 were built from the layouts with the flag and each passed its
-checks (``views: PASS`` of the SDC views and timing models, ``layout views: PASS``), and the
-failing cases were caught (``test_check_views``: the other layout, the helper, the two-corner
-fast model, the moved pin, the TopMetal2 shape and the missing views; ``test_check_views_d0``
-and ``test_check_views_e0``: the other revision's views fail the pin section).
+The hand-off views were built and checked twice. First ``make release_views`` ran in the
+working build at 7d972e0, whose final DEFs after the ECO are those of the table at the top
+of this record. It ran again at 51da1ee (documents only after 7d972e0) in a build folder
+that started empty, after every layout had been rebuilt there from the commit (below): the
+views of A0, A1, A2, B0, C0, D0 and E0 were built from the layouts with the flag and each
+passed its checks (``views: PASS`` of the SDC views and timing models, ``layout views:
+PASS``), and the failing cases were caught (``test_check_views``: the other layout, the
+helper, the two-corner fast model, the moved pin, the TopMetal2 shape and the missing views;
+``test_check_views_d0`` and ``test_check_views_e0``: the other revision's views fail the pin
+section), in 482 s::
+
+    views: PASS (sdc, models of build/views_b0 against build/b0/flow/final, 14 s)
+    layout views: PASS (build/views_b0, 6 s)
+    test_check_views_e0: PASS, D0's views fail E0's pin section
+
+Rebuild from an empty build folder
+----------------------------------
+
+At 51da1ee every layout was rebuilt in a build folder that started empty. The three parts
+of ``released_revisions`` ran side by side, each as its own make (``make A0_PINS_READY=1
+check_b0``, and likewise C0 and D0, after A0's floorplan), each with its function part
+(lock, design, bench, coverage and mutants), its RTL and gate checks, its layout to GDS with
+the project checks and their failing cases, the early sign-off run, the timing run and the
+routed equivalence; all passed (B0 2,022 s, C0 2,073 s, D0 1,612 s). Then ``make gds``,
+``make a1_gds a2_gds`` and ``make e0_gds`` rebuilt the rest. Every final DEF equals the one
+that was signed off:
+
+========  ==============  ====================
+revision  finished DEF    after the ECO
+========  ==============  ====================
+A0        f4928484...     3be7c5d6...
+A1                        c1a62409...
+A2                        4000c4b9...
+B0        8c141b0d...     65de908b...
+C0        f1498f25...     761d0138...
+D0        1371a741...     ab5ad748...
+E0        b3f79d4c...     23a86ead...
+========  ==============  ====================
+
+The timing runs read the release runs' slack (B0 +0.584 and +0.099 ns at 8 ns, C0 +0.182
+and +0.068 ns, D0 +0.126 and +0.068 ns at 7.2 ns), C0's for example::
+
+    figures: period_ns=7.2 setup_slack_ns=0.18229 hold_slack_ns=0.068465
+
+The release target ``released_revisions`` itself, which makes the same three parts one
+after the other and prints the hashes, was not run as one make.
 
 Figures of the release runs
 ---------------------------
