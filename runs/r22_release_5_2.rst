@@ -177,6 +177,11 @@ release run sharing the machine (``check_a_layout`` 1,704 s, ``check_e0_layout``
 layouts equal the working build's: A0 before the ECO f4928484..., after it 3be7c5d6...,
 A1 c1a62409..., A2 4000c4b9..., E0 before the ECO b3f79d4c..., after it 23a86ead....
 
+A second dry run, of 8c157f4 on another machine of the same size, alone, with an empty HOME and no
+environment but PATH, passed in 1,901 s (``check_a_layout`` 1,887 s, ``check_e0_layout``
+1,495 s, ``check_e0_function`` 930 s, ``check_released`` 355 s, ``check_a_function`` 354 s),
+with the same final DEFs. Both runs are over the aim of 30 minutes, this one by about 100 s.
+
 Release runs
 ------------
 
