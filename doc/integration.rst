@@ -210,8 +210,9 @@ raised with, even where the host has changed the bus since ``reg_ack`` rose. A r
 reset alone only returns the shell to idle and lowers ``reg_ack``. An access in flight is
 then either performed with its own address and data or not at all, and a request still held
 after the release is served again with its own address and data. Samples and words are not
-affected. Revisions before release 5.2 served a request held across a reset with the bus as
-it then stood (see "Register port request flag").
+affected. The shell's request flag has no reset, so after power-up and after scan shift the
+host must hold ``reg_req`` low at one rising ``reg_clk`` edge or more before it raises its
+first request. A host that leaves its own reset with ``reg_req`` low already meets this.
 
 Scan
 ----

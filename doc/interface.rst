@@ -270,7 +270,9 @@ in reset, ``reg_ack`` is low. A port accepts its first transfer once the reset's
 synchronizer: ``smp_ready`` is high from the third ``clk`` edge after ``rst_n`` rises, and
 a request held on ``reg_req`` is taken at the third ``reg_clk`` edge after the later of
 the two resets rises. A host may drive either port in the first cycle after a reset
-ends; the block then takes the transfer when it is ready.
+ends; the block then takes the transfer when it is ready. After power-up and after scan
+shift, ``reg_req`` must be low at one rising ``reg_clk`` edge at least before the first
+request, because the shell's flag that marks a request already taken has no reset.
 
 ========================  ==================================================================
 event                     outcome

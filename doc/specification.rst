@@ -2322,11 +2322,11 @@ Register port request flag
 --------------------------
 
 The register port shell holds the host's address, direction and write data for the core
-(interface description, "Register port"). It used to load them whenever the handshake was
-idle with ``reg_req`` high. Either reset leaves the shell idle, while the host may hold
-``reg_req`` through it and, once ``reg_ack`` has risen, drive another address and value, so
-the request was served again with the bus as it then stood (design review, S4). The shell
-now keeps a flag without a reset, like the held fields:
+(interface description, "Register port"). Either reset leaves the shell idle, while the
+host may hold ``reg_req`` through it and, once ``reg_ack`` has risen, drive another address
+and value (design review, S4). The shell therefore keeps a flag that marks a request it
+has already taken, and loads the held fields only while the flag is clear. Like the held
+fields, the flag has no reset:
 
 .. code-block:: text
 
